@@ -1,0 +1,354 @@
+=================================
+Archerfish-RTU specification
+=================================
+
+Archerfish-RTU is the ray transform and box-test unit of one shader core's ray-tracing
+block. Every core clock it takes a group of up to 16 ray-node pairs that share one
+instance, rotates each ray into the instance's frame, tests it against the node's
+quantized child box, and a fixed 12 cycles later returns a hit flag and an entry distance
+for each pair. Nothing upstream or downstream can stall it: the traversal scheduler and
+the stack unit always accept.
+
+The unit is a column of LANES identical lane tiles (``rtu_tile``) with the top level
+(``rtu_top``) around them. The top holds the ingress registers, the group sequencer, the
+matrix cache (one 256x128 SRAM), decompress and broadcast, result egress, and the register
+port on its own configuration clock. The kit is ASAP7 and the core clock is 1.1 GHz
+(909 ps) at SS, 0.63 V, 100 C. The ports and registers, with every outcome that a user
+can observe, are in the interface description (*Archerfish-RTU interface*). This document
+explains how the unit works and why it is built this way.
+
+Levels
+======
+
+================  ==========  =============================================  ==============================
+level             module      contents                                       layout
+================  ==========  =============================================  ==============================
+lane tile         rtu_tile    align, rotate, bounds, reciprocals, slabs,     hardened once, placed LANES
+                              compare                                        times, all R0
+top               rtu_top     ingress ranks, sequencer, matrix cache,        flat around the tiles
+                              decompress, egress, register port, resets
+================  ==========  =============================================  ==============================
+
+``LANES`` is a parameter of the top (16). The tile has no lane parameter, so one hardened
+view serves every copy. The lane count rule (12 to 16 lanes, chosen at the first
+synthesis to come nearest 460,000 cells) and the counts it rests on are in the run record
+of the first synthesis.
+
+Number formats
+==============
+
+All inputs are integers. Lengths carry a power-of-two unit given by an exponent, and a
+pair's distances come out in the units of its node.
+
+===================  ======================  ================================================
+quantity             format                  value
+===================  ======================  ================================================
+origin               3 x 12-bit signed       ``o * 2^eo``, shared 6-bit unsigned ``eo``
+node anchor          3 x 12-bit signed       ``a * 2^en``, 6-bit unsigned node exponent ``en``
+child box            6 x 12-bit unsigned     planes ``(a + lo) * 2^en`` and ``(a + hi) * 2^en``
+direction            3 x 8-bit signed Q1.7   ``d / 128``
+rotation entry       9 x 8-bit signed Q1.7   ``m / 128 * 2^(em - 32)``, shared 6-bit ``em``
+error bound          16-bit unsigned         ``eb / 256`` of one entry LSB, for every entry
+reciprocal           13-bit unsigned         12 significant bits, one value rounded each way
+distance             12-bit unsigned         node units, 0 to 4095
+===================  ======================  ================================================
+
+The anchor and the box are given in the instance's frame. The rotation maps the world to
+the instance frame, and its exponent lets one format hold a plain rotation (entries of
+64 with ``em = 33`` give exactly 1) as well as a scaled instance. The error bound says how
+far the true matrix may lie from the stored one: every true entry lies within
+``eb/256`` of a mantissa LSB of the stored entry. Quantizing a matrix to the nearest entry
+therefore needs ``eb = 128``.
+
+A box is expected to have ``lo <= hi`` on every axis. The result of a box with
+``lo > hi`` is whatever the arithmetic below gives.
+
+Lane arithmetic
+===============
+
+The lane computes in the instance's frame. The origin is shifted to the node's exponent,
+rotated, and then the anchor and box plane are subtracted, so a slab distance is
+``((anchor + plane) - R * origin) / (R * direction)``. Each result is an interval that
+contains the exact value under the true matrix: every step that drops bits rounds outward
+or adds its error bound to the interval. So a true hit is never reported as a miss. The
+price is some false hits, which the traversal resolves one level down. On the random test
+of the reference model, 9,616 of 20,000 pairs hit under exact arithmetic and 12,749 were
+reported as hits.
+
+The reference model (``model/rtu_model.py``, function ``lane_trace``) is the bit-exact
+definition. The steps and the register that holds each result are as follows.
+
+Align (into R1)
+   ``L = eo - en + 4`` and ``A = floor(o * 2^L)``, an 18-bit signed origin in node units
+   with four fraction bits. If bits are dropped (``L < 0``) the component's inexact flag
+   is set, since the exact value then lies in ``[A, A + 1)``. If ``A`` does not fit in
+   18 bits the pair's overflow flag is set. The plane sums ``a + lo`` and ``a + hi`` are
+   formed here too.
+
+Rotate (R2)
+   ``S = m * A`` (27 bits) and ``G = m * d`` (17 bits), nine products each. The inexact
+   flags give ``EO = sum |m| * ix``. The sums ``SU = sum fold(A) + 6`` and
+   ``SD = sum fold(d) + 3``, where ``fold(x)`` is ``x`` or ``~x``, bound the 1-norms of the
+   exact origin and direction without a carry chain.
+
+Bounds (R3)
+   The matrix error adds ``EM = ceil(eb * SU / 256)`` to the origin and
+   ``ED = ceil(eb * SD / 256)`` to the direction. The rotated origin lies in
+   ``[S - EO - EM, S + EO + EM]`` and the rotated direction in ``[G - ED, G + ED]``.
+
+Narrow (R4)
+   The origin interval is scaled by ``2^(em - 39)`` into node units with four fraction
+   bits, the low end rounded down and the high end up, and checked against 21 bits (a
+   second overflow flag). The direction interval is classed as positive, negative, or
+   containing zero, and its magnitudes are taken.
+
+Numerators and normalization (R5)
+   The direction's sign is folded into the numerators, so that a positive numerator always
+   means a plane ahead of the origin. The near plane's lower numerator and the far plane's
+   upper numerator are formed. The largest direction magnitude is normalized up, and the
+   smallest down, to 12-bit mantissas.
+
+Reciprocals (R6, R7)
+   ``Rlo = floor(2^23 / Yh)`` and ``Rhi = ceil(2^23 / Yl)``, a restoring division split over
+   two stages. ``Rlo`` bounds the reciprocal from below and ``Rhi`` from above.
+
+Slab products (R8)
+   Each plane takes the reciprocal that moves its distance outward for the sign of its
+   numerator: the near plane uses ``Rlo`` when its numerator is positive and ``Rhi`` when
+   it is negative, and the far plane the other way round.
+
+Resolve (R9)
+   The products are scaled by ``2^(19 - em - x)``, the near distances rounded down and
+   the far ones up, and clamped to 12 bits. An axis whose direction interval contains
+   zero is the whole line, except when the direction is exactly zero with no matrix error.
+   Then the axis is the whole line if the origin interval meets the two planes and empty
+   otherwise. The entry is the largest near distance (at least 0), the exit the smallest
+   far distance (at most 4095), and the pair hits when no axis is empty, no far distance is
+   negative and the entry does not pass the exit.
+
+A pair whose origin does not fit (either overflow flag), or whose instance has never been
+filled, returns hit 1 and distance 0. Both are rare in practice, and both lose no hit. A
+far origin with a small node is the common case for the first flag: with ``eo - en`` of 8
+or more, a 12-bit origin no longer fits 18 bits at four fraction bits.
+
+The matrix error must widen the direction as well as the origin. Widening only the
+distances cannot cover an entry error along a direction that is nearly parallel to a
+plane, because the distance error grows without bound as the direction component goes to
+zero. For the same reason an interval that contains zero is always the whole line.
+
+Pipeline and latency
+====================
+
+Edge 1 is the clock edge that samples a group on ``ray_*``. The matrix and the lane data
+travel separate paths and meet at the tile's first register at edge 3.
+
+======  ====================================================  ===================================
+edge    matrix path                                           lane path
+======  ====================================================  ===================================
+1       the sequencer samples ``ray_valid`` and               ingress rank 1 in the west strip
+        ``ray_instance``                                      samples the lane
+2       the SRAM samples the address, the valid flag is read  rank 2 holds the lane
+3       every tile's matrix register samples the SRAM output  R1 samples the aligned origin,
+        through decompress and the trunk                      direction and plane sums
+4-11                                                          R2 to R9 in the tile
+12      egress register in the east strip drives ``res_*``
+======  ====================================================  ===================================
+
+A group sampled at edge ``n`` is returned on ``res_*`` after edge ``n + 11`` and sampled
+by the stack unit at edge ``n + 12``. The latency is 12 cycles for every pair, within the
+specification's bound of 20. A group can be taken every cycle, so at full load the unit
+returns 16 pairs a cycle, less the cycles that matrix fills take.
+
+The align step is the one thin step. It runs from rank 2 into R1, so the wait for the SRAM
+is spent in the top's second rank and never inside the tile.
+
+Matrix cache
+============
+
+The cache is one ``fakeram_256x128`` behind the wrapper ``rtu_matrix_ram``. An entry holds
+the nine rotation entries in bits 71 to 0 (entry ``3*row + col`` at bits ``8k+7`` to
+``8k``), the exponent in bits 77 to 72 and the error bound in bits 93 to 78. Bits 127 to 94
+are stored and never read.
+
+Fills and group reads reach the single port through the same number of registers, so the
+order at the port is the order at the inputs and at most one access occurs in a cycle.
+
+* A group sampled one cycle after a fill to the same index reads the new entry.
+* A fill sampled in the same cycle as a group is an upstream error. The group is served
+  with the old entry, the fill is dropped, and a sticky status bit and a counter record
+  it.
+* A 256-bit valid flag array is cleared by the core reset and set by each written fill. A
+  group whose instance has no valid entry returns hit 1 and distance 0 on every valid
+  pair, which loses no true hit, and sets a sticky status bit.
+* In ``test_mode`` the wrapper returns a registered copy of its write data, so scan capture
+  never sees the array's unknown contents.
+
+The matrix path from the SRAM to the farthest tile is the tightest single-cycle path of
+the top. At SS it has 240 ps of SRAM clock to output (218 ps plus 10% for a typical-only
+view), 40 ps of decompress, about 345 ps of repeated wire over half the column and about
+85 ps of setup, uncertainty and OCV, leaving about 200 ps. Decompress is therefore only
+unpacking, and everything heavier happens in the tile.
+
+Resets
+======
+
+Each domain has its own active-low reset, asynchronous at its port. Both the assertion
+and the release pass a two-stage synchronizer in the reset's own domain, so no flop sees
+a reset edge that is not aligned to its clock. Every flop resets synchronously, and only
+control state (valid bits, counters, flags, status, control and handshake state) has a
+reset. Datapath registers have none because their valid bit qualifies them.
+
+Core reset
+   ``rst_n`` passes the synchronizer, then one distribution register in the middle band,
+   then one more register in each tile and in each region of the top. A value of
+   ``rst_n`` sampled at core edge ``k`` therefore takes effect at edge ``k + 4``
+   everywhere. After edge ``k + 4`` of an assertion every valid bit is clear,
+   ``res_valid`` is 0, pairs in flight are lost, the valid flags, counters and status are
+   cleared, and any register access in progress on the core side is abandoned. After a
+   release sampled at edge ``k``, a group or fill sampled at edge ``k + 4`` is accepted
+   and one at ``k + 3`` is not.
+
+Configuration reset
+   ``cfg_rst_n`` passes its synchronizer and takes effect at configuration edge ``k + 2``.
+   It clears the register port's handshake state and ``reg_ack``, and leaves the core
+   domain and its traffic untouched.
+
+In ``test_mode`` both synchronizers are bypassed so that the tester controls reset from
+the ports.
+
+Register port
+=============
+
+The register port is a four-phase request and acknowledge on ``cfg_clk``. The
+configuration side forwards a request to the core through a two-flop synchronizer. The
+core performs the access once, holds its read data in a holding register and raises its
+acknowledge, which returns through a synchronizer. The read data crossing is qualified by
+the synchronized acknowledge.
+
+Two rules keep a stale acknowledge from being taken as a new one. A ``pending`` flag is
+set when a request is forwarded, and only the synchronized acknowledge together with
+``pending`` sets ``reg_ack``. And a new request is forwarded only once the synchronized
+core acknowledge has fallen. ``reg_ack`` is a configuration-side register that only the
+fall of ``reg_req`` clears. Every access is idempotent, so a request that a core reset
+interrupts before its acknowledge has crossed is simply performed again after the reset.
+
+The counters lag the traffic by a fixed number of cycles, given for each counter in the
+interface description.
+
+Clocking
+========
+
+============  ========  ========  ==========================================
+clock         func      shift     notes
+============  ========  ========  ==========================================
+clk           909 ps    10 ns     core, everything but the register port's
+                                  configuration side
+cfg_clk       5 ns      10 ns     asynchronous to clk
+============  ========  ========  ==========================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps. Cells and nets carry a 5% OCV
+derate early and late, and the SRAM, which has only a typical view, 10%. Setup and hold
+are met at SS and FF with maximum and minimum RC. Power is taken at TT.
+
+``clk`` enters at the middle of the west edge. A balanced binary tree runs north and
+south along the west strip from a root buffer in the middle band, with its branch points
+at the midpoints of their segments, so every tap has the same wire and buffers from the
+root. Each tap feeds one tile's clock pin and that lane's west-strip registers. The
+egress registers in the east strip are fed by a second balanced tree along the east
+strip, reached from the root through the middle band and matched to the west taps,
+because M7 runs north to south and no signal layer crosses a tile from west to east. The
+top drives each tile's clock pin early by the tile's insertion delay, so the top's and the
+tile's registers meet at the same arrival. Tap-to-tap skew is held to 20 ps at SS and FF,
+and the port registers to 45 ps (5% of the period) around the mean.
+
+Timing budgets
+==============
+
+A stage has about 700 ps for logic and wire at SS. From 909 ps we take 80 ps of scan-flop
+clock to output, 22 ps of setup, 30 ps of uncertainty, about 50 ps of OCV and 20 ps of
+skew.
+
+=================  ===============  ======================================================
+path               budget           what is left inside
+=================  ===============  ======================================================
+``ray_*`` input    40% (364 ps)     515 ps for the port buffer and the wire to rank 1
+``fill_*`` input   50% (455 ps)     424 ps to the fill register at the north-west corner
+``res_*`` output   45% (409 ps)     470 ps for the egress flop, its buffer and the wire
+``reg_*``          50% of 5 ns      2.5 ns each way on ``cfg_clk``
+=================  ===============  ======================================================
+
+Inside the hierarchy the tile's own constraints budget its lane inputs from a west-strip
+register a few micrometres away, its matrix pins from the SRAM through the trunk, and its
+result outputs to an egress register nearby. Flat timing of the whole column proves these
+budgets.
+
+Every register-to-register stage inside the tile must carry enough logic that the slowest
+and the fastest differ by no more than 182 ps (20% of the period). We merge thin steps
+instead of spreading them out, which is why the align step sits in front of R1 and the
+bounds share R3 with the error products.
+
+No register on the rotation, exponent or error-bound paths drives more than 32 loads,
+counted through buffers and inverters. A matrix register bit feeds its row of multipliers.
+The exponent's shift amounts are registered once for each shifter that uses them.
+
+Test
+====
+
+Every flop outside the reset synchronizers is a scan flop, and the first stages of the
+clock-domain synchronizers stay off the chains. Each tile has two chains, ``scan_in[1:0]`` to ``scan_out[1:0]``. At
+the top, chain ``2i`` runs through lane ``i``'s ingress registers and then tile ``i``'s
+chain 0, and chain ``2i+1`` through tile ``i``'s chain 1 and then lane ``i``'s egress
+registers. The last two chains hold the central core-domain logic and the configuration
+domain, so no chain mixes clocks and no lockup latch is needed. Each register group has a
+clock gate behind ``rtu_clock_gate``, enabled by that group's valid, with ``scan_en`` as
+its test enable. ``scan_en`` has a buffer tree.
+
+Floorplan
+=========
+
+North is up. The die is a tall rectangle of about 1:8 with the tiles stacked north to
+south, eight above and eight below a middle band.
+
+.. code-block:: text
+
+        north edge: reg_ ports (cfg_clk), test ports
+     +--------------------------------------------------+
+     | fill ingress (NW corner)    register port        |
+     |W |  tile 0                                   | E |
+     |  |  ...                                      |   |
+     |  |  tile 7                                   |   |
+     |  +-------------------------------------------+   |
+     |   middle band: SRAM (R0), decompress,            |
+     |   sequencer, valid flags, clock root             |
+     |  +-------------------------------------------+   |
+     |  |  tile 8                                   |   |
+     |  |  ...                                      |   |
+     |  |  tile 15                                  |   |
+     +--------------------------------------------------+
+     W: west strip (ingress ranks, trunk repeaters, clock taps)
+     E: east strip (egress registers, east clock taps)
+
+Each lane is a straight pipe. Its ``ray_*`` pins sit on the west edge beside its tile, its
+ingress ranks in the west strip beside the tile, and its ``res_*`` pins and egress
+registers in the east strip beside the same tile. Inside the tile the stages run west to
+east. The matrix enters each tile on its west edge, beside the lane inputs, so both
+operands of the rotate arrive where the align and rotate logic sit.
+
+The SRAM stands in orientation R0. Its bit cells' fins and gates must keep the kit's
+directions, so a quarter turn is not allowed even though the abstract would route. At R0
+its pins are on its west edge, facing the trunk. The band is therefore as tall as the
+SRAM (84 um) plus its halo, and the top's utilization is lower than a quarter-turned SRAM
+would give.
+
+Tiles route on M1 to M6 and bring their supply pins out on M6. The top routes signals on
+M1 to M7, and its grid climbs to M8 and M9 for power. The static IR drop limit of 2% per
+rail is shared out as 0.5% in the tile and 1.5% in the top, since the drops add. The
+top's grid is fed at bump sites, each rail's bumps on a 50 um square pitch with the rails
+offset by 25 um, each bump modelled as feed points on the M9 straps under a 20 um pad.
+The SRAM is taken at 5 mW, and every figure that rests on its abstract model is an
+estimate.
+
+The tile is sized at 60% utilization from its synthesized cell area, and the top's
+utilization is its own cells and the SRAM over the core area less the tile footprints,
+measured against 52%. Tiles abut or leave channels no wider than taps and the grid need,
+and never wider than 10 um.
