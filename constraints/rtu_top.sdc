@@ -1,0 +1,129 @@
+# Archerfish-RTU top level, modes func and shift (ps, fF)
+
+# Mode
+# SIGNOFF_MODE (Tcl or environment variable) is func or shift. The layout flow leaves it unset and gets the func
+# clocks with scan_en and test_mode free, so that shift paths are repaired for hold as well.
+if {[info exists ::SIGNOFF_MODE]} {
+    set constraint_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set constraint_mode $::env(SIGNOFF_MODE)
+} else {
+    set constraint_mode ""
+}
+if {$constraint_mode ni {"" func shift}} {
+    error "SIGNOFF_MODE is func or shift, not $constraint_mode"
+}
+
+# Clocks
+if {$constraint_mode eq "shift"} {
+    set core_period 10000
+    set config_period 10000
+} else {
+    set core_period 909
+    set config_period 5000
+}
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name cfg_clk -period $config_period [get_ports cfg_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk cfg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk cfg_clk}]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has a typical view only, so its own delays take 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Test mode
+if {$constraint_mode eq "func"} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}] ;# functional mode: scan muxes on their data inputs, reset synchronizers in use
+} elseif {$constraint_mode eq "shift"} {
+    set_case_analysis 1 [get_ports {scan_en test_mode}] ;# shift mode: chains shifting, resets driven from the pins, SRAM output replaced by its write copy
+}
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# No max fanout is set. The specification's fanout limit counts loads through buffers on the broadcast registers,
+# which only cloning can meet, and a script of our own checks it.
+
+# Port delays count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set config_outside [at_mean_arrival cfg_clk]
+
+# Ray-node input, west edge
+set ray_inputs [get_ports ray_*]
+set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $ray_inputs
+set_input_delay {*}$core_outside -min 0 $ray_inputs
+
+# Matrix fill, north end of the west edge
+set fill_inputs [get_ports fill_*]
+set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] $fill_inputs
+set_input_delay {*}$core_outside -min 0 $fill_inputs
+
+# Results, east edge
+set result_outputs [get_ports res_*]
+set_output_delay {*}$core_outside -max [expr {0.45 * $core_period}] $result_outputs
+set_output_delay {*}$core_outside -min 0 $result_outputs
+
+# Register port, north edge
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$config_outside -max [expr {0.50 * $config_period}] $register_inputs
+set_input_delay {*}$config_outside -min 0 $register_inputs
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$config_outside -max [expr {0.50 * $config_period}] $register_outputs
+set_output_delay {*}$config_outside -min 0 $register_outputs
+
+# Scan chains, north edge
+# The last chain holds the configuration domain and shifts on cfg_clk, every other one on clk. The tester gets a quarter
+# of the period each way. At 909 ps that quarter also keeps the chain ends, which lie along the whole column, off the
+# critical paths.
+set scan_chains [llength [get_ports scan_in*]]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
+    lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set config_scan_input [get_ports "scan_in\[[expr {$scan_chains - 1}]\]"]
+set config_scan_output [get_ports "scan_out\[[expr {$scan_chains - 1}]\]"]
+set_input_delay {*}$core_outside -max [expr {0.25 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max [expr {0.25 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$config_outside -max [expr {0.25 * $config_period}] $config_scan_input
+set_input_delay {*}$config_outside -min 0 $config_scan_input
+set_output_delay {*}$config_outside -max [expr {0.25 * $config_period}] $config_scan_output
+set_output_delay {*}$config_outside -min 0 $config_scan_output
+
+# scan_en and test_mode are changed only between test phases, with the clocks stopped or slow, so they claim no time
+# outside. Sign-off holds both by case analysis, and the layout flow times their trees against clk.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max 0 $test_controls
+set_input_delay {*}$core_outside -min 0 $test_controls
+
+# Asynchronous resets
+# rst_n and cfg_rst_n each pass a two-flop synchronizer in their own domain, or its bypass in test mode. We bound
+# the pin-to-flop delay to one core period and drop hold, since no clock launches them. The zero input delays only
+# name each pin's domain, so that the timer does not list the synchronizers' first stages as unconstrained, and
+# the bound replaces the setup check they would give.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
+set asynchronous_resets [get_ports {rst_n cfg_rst_n}]
+set_max_delay -ignore_clock_latency -from $asynchronous_resets 909
+set_false_path -hold -from $asynchronous_resets
+
+# Clock-domain crossings
+# clk and cfg_clk are asynchronous. What crosses is a synchronizer input (the request flag into the core, the
+# acknowledge back) or held data that a synchronized flag qualifies two edges later (the request fields into the
+# core, the read data back). We bound both ways to one core period, which keeps the bits of held data well inside
+# that wait, and drop hold.
+set_max_delay -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk] 909
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk] 909
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

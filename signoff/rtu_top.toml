@@ -1,0 +1,82 @@
+include = "signoff/rtu_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rtu_top/synth/rtu_top.v"
+def = "build/rtu_top/final.def"
+gds = "build/rtu_top/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rtu_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtu_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# scan ports, a quarter of the shift period for the tester
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+# in shift, every other port also leaves at least a quarter of the period outside
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains after placement; scan_out is tied low in the RTL"
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.forward", "u_reg_file.core_ack"]
+reason = "the request flag into the core and the core acknowledge back each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata"]
+reason = "the request is held from before forward is set until it clears, and the core acts on it only when the synchronized forward is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.core_rdata"]
+reason = "the core holds its read data until the next request, and reg_rdata takes it only when the synchronized acknowledge is seen"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset pin passes a two-flop synchronizer of its own clock, for assertion and release alike"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers so that the tester drives reset straight from the pins"
+
+# macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "rtu_tile"
+lef = "build/rtu_tile/views/rtu_tile.lef"
+gds = "build/rtu_tile/views/rtu_tile.gds"
+lib = { slow = "build/rtu_tile/views/rtu_tile_ss.lib", typical = "build/rtu_tile/views/rtu_tile_tt.lib", fast = "build/rtu_tile/views/rtu_tile_ff.lib" }
+
+# power from the workload run
+[power]
+workload = "test=workload"
