@@ -1,0 +1,168 @@
+# Archerfish-RTU: synthesis and layout of the lane tile and the top
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SDC_HELPERS  ?= /opt/signoff
+PYTHON       ?= python3
+OPENROAD     ?= openroad
+
+include tools/tools.mk
+
+TILE := build/rtu_tile
+TOP  := build/rtu_top
+
+# Runs repeat exactly at a fixed thread count.
+TILE_THREADS := 4
+TOP_THREADS  := 8
+
+# Sources by level: the tile's own files and the wrappers it uses, and all
+# of the RTL for the top, where the tile is a hardened block
+TILE_RTL := $(sort $(wildcard rtl/rtu_tile*.sv)) rtl/rtu_clock_gate.sv
+TOP_RTL  := $(sort $(wildcard rtl/*.sv))
+
+SS_LIBS = $(foreach vt,LVT SLVT,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+LAYOUT_SCRIPTS := flow/lib.tcl flow/scan.tcl
+
+.PHONY: all tile-synth tile-floorplan tile-place tile-balance tile-views tile-equivalence tile-image \
+        top-synth top-floorplan top-place top-image ci ci-flow ci-floorplan-check
+
+all: top-place
+
+# A stage is redone when the content of one of its inputs changes. Each input
+# has a sum under the level's folder that is rewritten only when the sum
+# changes, and the stages depend on those sums rather than on the sources.
+define sum_rules
+$(1)/sums/%.sha256: FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $$* | cmp -s - $$@ || sha256sum $$* > $$@
+
+$(1)/sums/settings.sha256: FORCE
+	@mkdir -p $$(dir $$@)
+	@echo '$$(SETTINGS)' | sha256sum | cmp -s - $$@ || echo '$$(SETTINGS)' | sha256sum > $$@
+endef
+SETTINGS = $(TOOL_VERSIONS) $(TILE_THREADS) $(TOP_THREADS) $(PLATFORM_DIR)
+$(eval $(call sum_rules,$(TILE)))
+$(eval $(call sum_rules,$(TOP)))
+
+FORCE:
+
+# A stage that fails leaves no database behind for the next one.
+.DELETE_ON_ERROR:
+
+sums = $(foreach file,$(2),$(1)/sums/$(file).sha256) $(1)/sums/settings.sha256
+
+# Lane tile
+
+tile-synth: $(TILE)/synth/rtu_tile.v
+tile-floorplan: $(TILE)/floorplan.odb
+tile-place: $(TILE)/place.odb
+tile-views: $(TILE)/views/rtu_tile.lef
+
+$(TILE)/synth/rtu_tile.v: $(call sums,$(TILE),$(TILE_RTL) constraints/rtu_tile.sdc tools/synth.tcl)
+	@mkdir -p $(@D)
+	SYNTH_TOP=rtu_tile SYNTH_OUT=$(@D) SYNTH_SDC=constraints/rtu_tile.sdc SYNTH_SDC_DIR=$(SDC_HELPERS) \
+	SYNTH_RTL="$(TILE_RTL)" SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(TILE_THREADS) \
+	  $(call SYNTH_COMMAND,$(TILE)/synth.log)
+
+TILE_LAYOUT_ENV = FLOW_LEVEL=rtu_tile FLOW_BUILD=$(TILE) FLOW_NETLIST=$(TILE)/synth/rtu_tile.v \
+  FLOW_SDC=constraints/rtu_tile.sdc PLATFORM_DIR=$(PLATFORM_DIR)
+TILE_SCRIPTS = $(LAYOUT_SCRIPTS) flow/rtu_tile/setup.tcl
+
+$(TILE)/floorplan.odb: $(TILE)/synth/rtu_tile.v \
+    $(call sums,$(TILE),$(TILE_SCRIPTS) flow/rtu_tile/floorplan.tcl flow/stages/floorplan.tcl constraints/rtu_tile.sdc)
+	$(TILE_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/floorplan.tcl,$(TILE_THREADS),$(TILE)/floorplan.log)
+
+$(TILE)/place.odb: $(TILE)/floorplan.odb \
+    $(call sums,$(TILE),$(TILE_SCRIPTS) flow/stages/place.tcl constraints/rtu_tile.sdc)
+	$(TILE_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/place.tcl,$(TILE_THREADS),$(TILE)/place.log)
+
+# Slowest against fastest pipeline stage of the placed tile
+tile-balance: $(TILE)/place.odb
+	$(PYTHON) scripts/stage_balance.py $(TILE)/stages.tsv > $(TILE)/stage_balance.rpt; \
+	  status=$$?; cat $(TILE)/stage_balance.rpt; exit $$status
+
+# One session a corner, from the constraints without their drivers
+$(TILE)/views/rtu_tile.lef: $(TILE)/place.odb $(call sums,$(TILE),$(TILE_SCRIPTS) flow/stages/views.tcl)
+	@mkdir -p $(@D)
+	for corner in SS FF TT; do \
+	  $(TILE_LAYOUT_ENV) FLOW_CORNER=$$corner SDC_FOR_VIEWS=1 \
+	    $(call LAYOUT_COMMAND,flow/stages/views.tcl,$(TILE_THREADS),$(TILE)/views_$$corner.log) || exit 1; \
+	done
+
+tile-equivalence: $(TILE)/place.odb
+	$(call EQUIVALENCE_RECIPE,$(TILE)/equivalence,rtu_tile,$(TILE)/rtu_tile.place.v,$(TILE)/synth/stages,$(TILE_RTL))
+
+tile-image: $(TILE)/place.png
+
+$(TILE)/place.png: $(TILE)/place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TILE)/place.def FLOW_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_MACRO_LEFS="" $(OPENROAD) -no_splash -exit flow/image.tcl > $(TILE)/image.log 2>&1
+
+# Top
+
+top-synth: $(TOP)/synth/rtu_top.v
+top-floorplan: $(TOP)/floorplan.odb
+top-place: $(TOP)/place.odb
+
+TILE_VIEWS := $(TILE)/views/rtu_tile.lef
+
+$(TOP)/synth/rtu_top.v: $(TILE_VIEWS) $(call sums,$(TOP),$(TOP_RTL) constraints/rtu_top.sdc tools/synth.tcl)
+	@mkdir -p $(@D)
+	SYNTH_TOP=rtu_top SYNTH_OUT=$(@D) SYNTH_SDC=constraints/rtu_top.sdc SYNTH_SDC_DIR=$(SDC_HELPERS) \
+	SYNTH_RTL="$(TOP_RTL)" SYNTH_MACRO_LIBS="$(SRAM_LIB) $(TILE)/views/rtu_tile_ss.lib" \
+	SYNTH_BLACKBOXES="rtu_tile" PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(TOP_THREADS) \
+	  $(call SYNTH_COMMAND,$(TOP)/synth.log)
+
+TOP_LAYOUT_ENV = FLOW_LEVEL=rtu_top FLOW_BUILD=$(TOP) FLOW_NETLIST=$(TOP)/synth/rtu_top.v \
+  FLOW_SDC=constraints/rtu_top.sdc FLOW_TILE_VIEWS=$(TILE)/views PLATFORM_DIR=$(PLATFORM_DIR)
+TOP_SCRIPTS = $(LAYOUT_SCRIPTS) flow/rtu_top/setup.tcl
+
+$(TOP)/floorplan.odb: $(TOP)/synth/rtu_top.v \
+    $(call sums,$(TOP),$(TOP_SCRIPTS) flow/rtu_top/floorplan.tcl flow/stages/floorplan.tcl constraints/rtu_top.sdc)
+	$(TOP_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/floorplan.tcl,$(TOP_THREADS),$(TOP)/floorplan.log)
+
+$(TOP)/place.odb: $(TOP)/floorplan.odb \
+    $(call sums,$(TOP),$(TOP_SCRIPTS) flow/stages/place.tcl constraints/rtu_top.sdc)
+	$(TOP_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/place.tcl,$(TOP_THREADS),$(TOP)/place.log)
+
+top-image: $(TOP)/place.png $(TOP)/place_band.png
+
+TOP_IMAGE_ENV = QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP)/place.def PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_MACRO_LEFS="$(SRAM_LEF) $(TILE_VIEWS)"
+
+$(TOP)/place.png: $(TOP)/place.odb flow/image.tcl
+	$(TOP_IMAGE_ENV) FLOW_IMAGE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl > $(TOP)/image.log 2>&1
+
+# The middle band and the strips beside the tiles next to it
+$(TOP)/place_band.png: $(TOP)/place.odb flow/image.tcl
+	$(TOP_IMAGE_ENV) FLOW_IMAGE=$@ FLOW_IMAGE_AREA=band \
+	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(TOP)/image_band.log 2>&1
+
+# Continuous integration: the tile through placement, whose stages stop on an
+# unconstrained end, a constraint that matches nothing, an illegal macro or
+# an open supply, then the placed netlist against the RTL
+ci-flow: tile-place tile-equivalence
+
+ci-floorplan-check: $(TILE)/place.odb
+	$(PYTHON) scripts/floorplan_check.py --level rtu_tile --def $(TILE)/place.def \
+	  --settings flow/rtu_tile/setup.tcl --report $(TILE)/floorplan.rpt --lef $(CELL_LEFS)
+	@if [ -f $(TOP)/place.odb ]; then \
+	  $(PYTHON) scripts/floorplan_check.py --level rtu_top --def $(TOP)/place.def \
+	    --settings flow/rtu_top/setup.tcl --report $(TOP)/floorplan.rpt \
+	    --lef $(CELL_LEFS) $(SRAM_LEF) $(TILE_VIEWS); \
+	else \
+	  echo "rtu_top: not placed yet, so not checked"; \
+	fi
+
+ci: ci-flow ci-floorplan-check tile-balance

@@ -1,0 +1,642 @@
+# Procedures used by the layout scripts of both levels
+
+proc kit_path {path} {
+  return $::env(PLATFORM_DIR)/$path
+}
+
+proc build_path {name} {
+  return $::env(FLOW_BUILD)/$name
+}
+
+# Standard-cell Liberty files of one corner (SS, FF or TT), LVT and SLVT
+proc cell_libraries {corner} {
+  set files {}
+  foreach vt {LVT SLVT} {
+    lappend files \
+      [kit_path lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz] \
+      [kit_path lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz] \
+      [kit_path lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz] \
+      [kit_path lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] \
+      [kit_path lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+  }
+  return $files
+}
+
+# Technology, cells and macros, with macro_libs mapping a corner to its
+# macro views
+proc read_kit {corners macro_lefs macro_libs} {
+  read_lef [kit_path lef/asap7_tech_1x_201209.lef]
+  read_lef [kit_path lef/asap7sc7p5t_28_L_1x_220121a.lef]
+  read_lef [kit_path lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+
+  define_corners {*}[string tolower $corners]
+  foreach corner $corners {
+    foreach lib [cell_libraries $corner] {
+      read_liberty -corner [string tolower $corner] $lib
+    }
+    if {[dict exists $macro_libs $corner]} {
+      foreach lib [dict get $macro_libs $corner] {
+        read_liberty -corner [string tolower $corner] $lib
+      }
+    }
+  }
+}
+
+# Kit wire values and the cells that repair may not use
+proc set_timing_setup {} {
+  source [kit_path setRC.tcl]
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFFLQN* DHL* DLL* SDFL*}
+}
+
+proc read_stage {name} {
+  read_db [build_path $name.odb]
+}
+
+proc write_stage {name} {
+  write_db [build_path $name.odb]
+  write_def [build_path $name.def]
+}
+
+# Area of the standard cells, taps included, in um2
+proc standard_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] \
+                              * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+# Area of the macros, or of the hardened lane tiles alone
+proc block_area {{tiles_only 0}} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && (!$tiles_only || [$master getName] eq "rtu_tile")} {
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] \
+                              * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+# Cells and macros over the core less the hardened tiles
+proc utilization {} {
+  set used [expr {[standard_cell_area] + [block_area] - [block_area 1]}]
+  return [expr {100.0 * $used / ([core_area] - [block_area 1])}]
+}
+
+proc core_area {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+}
+
+# Put pins in the given order along one edge of the die, on one layer.
+# span is {low high} in um along the edge, south to north or west to east.
+proc place_edge_pins {pins edge layer span} {
+  set die [[ord::get_db_block] getDieArea]
+  set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+  lassign $span low high
+  set step [expr {($high - $low) / [llength $pins]}]
+  set step [expr {max($pitch, floor($step / $pitch) * $pitch)}]
+  set along [expr {$low + ($high - $low - $step * ([llength $pins] - 1)) / 2.0}]
+  switch $edge {
+    west {set across [ord::dbu_to_microns [$die xMin]]}
+    east {set across [ord::dbu_to_microns [$die xMax]]}
+    north {set across [ord::dbu_to_microns [$die yMax]]}
+  }
+  foreach pin $pins {
+    if {$edge eq "north"} {
+      set location [list $along $across]
+      set size {0.024 0.144}
+    } else {
+      set location [list $across $along]
+      set size {0.144 0.024}
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set along [expr {$along + $step}]
+  }
+}
+
+# Bit names of a port bus, lowest bit first
+proc port_bits {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+# LVT and SLVT cells, taps aside
+proc vt_counts {} {
+  set lvt 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt
+    } elseif {[string match *_ASAP7_75t_L $name] && ![string match TAPCELL* $name]} {
+      incr lvt
+    }
+  }
+  return [list $lvt $slvt]
+}
+
+# The flow stops on an unconstrained end, a supply pin off the grid or an
+# illegal macro.
+proc check_unconstrained {report} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set messages [utl::teeStringEnd]
+  set out [open $report w]
+  puts -nonewline $out $messages
+  close $out
+  if {[regexp {There (is|are) (\d+) unconstrained endpoint} $messages -> - count]} {
+    error "$count unconstrained endpoints, see $report"
+  }
+}
+
+proc check_supplies {} {
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are not connected"
+  }
+}
+
+# Names of count bits of a bus from bit low upwards
+proc bus_slice {bus low count} {
+  set names {}
+  for {set bit $low} {$bit < $low + $count} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  return $names
+}
+
+# Read the constraints and stop if any of their commands matched nothing
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  set unmatched [regexp -all -line {^\[WARNING STA-\d+\] .*(not found|does nothing)} $messages]
+  if {$unmatched > 0} {
+    error "$unmatched constraints in $sdc match nothing"
+  }
+}
+
+proc report_floorplan {file target} {
+  set die [[ord::get_db_block] getDieArea]
+  set cells [standard_cell_area]
+  set out [open $file w]
+  puts $out [format "die_width_um %.3f" [ord::dbu_to_microns [$die dx]]]
+  puts $out [format "die_height_um %.3f" [ord::dbu_to_microns [$die dy]]]
+  puts $out [format "core_area_um2 %.1f" [core_area]]
+  puts $out [format "cell_area_um2 %.1f" $cells]
+  puts $out [format "macro_area_um2 %.1f" [expr {[block_area] - [block_area 1]}]]
+  puts $out [format "tile_area_um2 %.1f" [block_area 1]]
+  puts $out [format "utilization_pct %.1f" [utilization]]
+  puts $out [format "target_pct %.1f" [expr {100.0 * $target}]]
+  close $out
+}
+
+proc report_placed_design {file} {
+  set block [ord::get_db_block]
+  lassign [vt_counts] lvt slvt
+  set cells [standard_cell_area]
+  set out [open $file w]
+  puts $out [format "instances %d" [llength [$block getInsts]]]
+  puts $out [format "cells %d" [expr {$lvt + $slvt}]]
+  puts $out [format "cell_area_um2 %.1f" $cells]
+  puts $out [format "utilization_pct %.1f" [utilization]]
+  puts $out [format "slvt_pct %.1f" [expr {100.0 * $slvt / max(1, $lvt + $slvt)}]]
+  puts $out [format "setup_wns_ps %.1f" [expr {min(0, [sta::worst_slack -max])}]]
+  puts $out [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+  puts $out [format "hold_wns_ps %.1f" [expr {min(0, [sta::worst_slack -min])}]]
+
+  # Worst setup slack of the functional paths alone: the flow leaves the test
+  # inputs free and times the scan chains at the core clock, where sign-off
+  # holds those inputs constant or times the chains in shift mode.
+  set starts [all_registers -clock_pins]
+  foreach port [all_inputs] {
+    if {![regexp {^(scan_en|test_mode|scan_in)} [get_full_name $port]]} {
+      lappend starts $port
+    }
+  }
+  set ends {}
+  foreach pin [all_registers -data_pins] {
+    if {![regexp {/(SI|SE|scan_in\[\d+\]|scan_en)$} [get_full_name $pin]]} {
+      lappend ends $pin
+    }
+  }
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend ends $port
+    }
+  }
+  set functional 0.0
+  foreach end [find_timing_paths -from $starts -to $ends -path_delay max -group_path_count 1] {
+    set functional [expr {min($functional, 1e12 * [$end slack])}]
+  }
+  puts $out [format "setup_wns_functional_ps %.1f" $functional]
+  close $out
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} > [file rootname $file].setup.rpt
+  report_checks -path_delay min -group_path_count 5 > [file rootname $file].hold.rpt
+}
+
+# Worst register-to-register path from each pipeline stage into the next.
+# stages maps a stage number to the patterns of its registers.
+proc report_stage_paths {file stages} {
+  set out [open $file w]
+  puts $out "stage\tstart\tend\tdelay_ps\tslack_ps"
+  set numbers [lsort -integer [dict keys $stages]]
+  foreach stage [lrange $numbers 0 end-1] next [lrange $numbers 1 end] {
+    set from [get_cells [dict get $stages $stage]]
+    set to [get_cells [dict get $stages $next]]
+    set ends [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
+    if {[llength $ends] == 0} {
+      error "no path from stage $stage to stage $next"
+    }
+    set end [lindex $ends 0]
+    set delay [expr {1e12 * ([$end data_arrival_time] - [$end source_clk_latency])}]
+    puts $out [format "R%d->R%d\t%s\t%s\t%.1f\t%.1f" $stage $next \
+      [get_full_name [$end startpoint]] [get_full_name [$end endpoint]] \
+      $delay [expr {1e12 * [$end slack]}]]
+  }
+  close $out
+}
+
+proc find_site {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no site $name"
+}
+
+# Every macro placed, inside the core, on the placement grid and apart from
+# the others
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set tech [ord::get_db_tech]
+  set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      error "macro $name is not placed"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      error "macro $name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax]
+          && [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        error "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc master_width {name} {
+  return [ord::dbu_to_microns [[[ord::get_db] findMaster $name] getWidth]]
+}
+
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# Instances whose name without escapes matches one of the patterns
+proc insts_matching {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[matches_any [$inst getName] $patterns]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc lane_of {name} {
+  if {![regexp {^lane\\?\[(\d+)\\?\]} $name -> lane]} {
+    error "$name belongs to no lane"
+  }
+  return $lane
+}
+
+proc place_fixed {inst x y} {
+  $inst setOrient R0
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+# A fence: the cells matching the patterns stay in it, and others stay out
+proc add_region {name box args} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  $region setRegionType EXCLUSIVE
+  set insts [insts_matching $args]
+  foreach inst $insts {
+    $region addInst $inst
+  }
+  puts "region $name: [llength $insts] cells"
+  return $region
+}
+
+# A tap at the west end of every row and then at each distance along it,
+# none in a placement blockage
+proc place_row_taps {master_name distance} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set step [expr {int([ord::microns_to_dbu $distance] / $site_width) * $site_width}]
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set count 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
+      set free 1
+      foreach keep_out $blocked {
+        lassign $keep_out x1 y1 x2 y2
+        if {$x + [$master getWidth] > $x1 && $x < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+          set free 0
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set inst [odb::dbInst_create $block $master TAP_[incr count]]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus FIRM
+    }
+  }
+  puts "taps: $count"
+}
+
+# Bump sites of the supply model: each rail on a square pitch, VSS offset
+# from VDD by half of it in both directions
+proc write_bumps {file pitch offset size} {
+  set die [[ord::get_db_block] getDieArea]
+  set width [ord::dbu_to_microns [$die xMax]]
+  set height [ord::dbu_to_microns [$die yMax]]
+  set out [open $file w]
+  puts $out "net\tx_um\ty_um\tsize_um\tlayer"
+  foreach {net shift} [list VDD 0.0 VSS [expr {$pitch / 2.0}]] {
+    for {set x [expr {$offset + $shift}]} {$x < $width} {set x [expr {$x + $pitch}]} {
+      for {set y [expr {$offset + $shift}]} {$y < $height} {set y [expr {$y + $pitch}]} {
+        puts $out [format "%s\t%.3f\t%.3f\t%.1f\tM9" $net $x $y $size]
+      }
+    }
+  }
+  close $out
+}
+
+# Hold the share of SLVT cells to the limit: the cells with the most setup
+# slack go back to their LVT twin, in rounds with the timing brought up to
+# date, since paths share cells
+proc limit_slvt {limit} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 40} {incr round} {
+    lassign [vt_counts] lvt slvt
+    set excess [expr {$slvt - int($limit * ($lvt + $slvt))}]
+    if {$excess <= 0} {
+      break
+    }
+    set candidates {}
+    foreach cell [get_cells *] {
+      set master [get_property $cell ref_name]
+      if {![string match *_ASAP7_75t_SL $master]} {
+        continue
+      }
+      set slack 1e30
+      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
+      }
+      lappend candidates [list $slack [get_full_name $cell] [regsub {_SL$} $master _L]]
+    }
+    set count [expr {min($excess, max(25, $excess / 6))}]
+    foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 [expr {$count - 1}]] {
+      lassign $candidate slack name twin
+      [$block findInst $name] swapMaster [$db findMaster $twin]
+    }
+    puts [format "slvt: round %d, %d cells to LVT, worst slack %.1f" $round $count [sta::worst_slack -max]]
+  }
+  lassign [vt_counts] lvt slvt
+  puts [format "slvt: %.1f%% of %d cells" [expr {100.0 * $slvt / ($lvt + $slvt)}] [expr {$lvt + $slvt}]]
+}
+
+# New cells join a region. The placers keep cells of no region out of the
+# regions, so a buffer left out would be moved to the middle band, away from
+# the strip it serves. A placed cell joins the region it stands in, and a
+# placed cell over a tile, such as a repeater of a long route, joins the
+# strip beside it, the west one unless it is next to the east strip. An
+# unplaced one, such as a new port buffer or the logic of a lane, joins the
+# region of what it connects to if all of that lies in one region: cells of
+# a region vote for it, tile pins for the strip on their side, flops and
+# macros of no region for none, and logic without a region yet not at all.
+# A buffer or inverter counts only the net that it drives. Logic that the
+# lanes share, such as the pair count, so stays in the middle band. Flops
+# and clock gates keep the region that the floorplan gave them, or none.
+proc adopt_into_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    return
+  }
+  set adopted 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [$master isBlock] || [$master findMTerm CLK] ne "NULL"} {
+        continue
+      }
+      if {[$inst isPlaced]} {
+        set box [$inst getBBox]
+        set best [nearest_region $boxes [$box xCenter] [$box yCenter]]
+      } else {
+        set best [voted_region $inst $boxes]
+      }
+      if {$best ne "" && $best ne "none"} {
+        $best addInst $inst
+        incr adopted
+        incr changed
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "regions: $adopted cells adopted"
+}
+
+proc voted_region {inst boxes} {
+  set repeater [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  set votes [dict create none 0.0]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {$repeater && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set peers [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$peers < 1} {
+      continue
+    }
+    set weight [expr {1.0 / $peers}]
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst} {
+        continue
+      }
+      if {[[$peer getMaster] isBlock]} {
+        set place [$other getBBox]
+        set region [region_at $boxes [$place xCenter] [$place yCenter]]
+      } elseif {[$peer getRegion] ne "NULL"} {
+        set region [$peer getRegion]
+      } elseif {[[$peer getMaster] findMTerm CLK] ne "NULL"} {
+        set region none
+      } else {
+        continue
+      }
+      add_vote votes [expr {$region eq "" ? "none" : $region}] $weight
+    }
+    foreach bterm [$net getBTerms] {
+      set place [$bterm getBBox]
+      set region [region_at $boxes [$place xCenter] [$place yCenter]]
+      add_vote votes [expr {$region eq "" ? "none" : $region}] $weight
+    }
+  }
+  set best none
+  set most 0.0
+  set total 0.0
+  dict for {region weight} $votes {
+    set total [expr {$total + $weight}]
+    if {$weight > $most} {
+      set best $region
+      set most $weight
+    }
+  }
+  if {$most < 0.99 * $total} {
+    return none
+  }
+  return $best
+}
+
+proc nearest_region {boxes x y} {
+  set region [region_at $boxes $x $y]
+  if {$region ne ""} {
+    return $region
+  }
+  set east_reach [ord::microns_to_dbu 10.0]
+  set best ""
+  set least 1e30
+  foreach entry $boxes {
+    lassign $entry candidate x1 y1 x2 y2
+    if {$y < $y1 || $y > $y2} {
+      continue
+    }
+    set gap [expr {$x < $x1 ? $x1 - $x : $x - $x2}]
+    if {[string match egress_* [$candidate getName]] && $gap > $east_reach} {
+      continue
+    }
+    if {$gap < $least} {
+      set best $candidate
+      set least $gap
+    }
+  }
+  return $best
+}
+
+proc add_vote {name key weight} {
+  upvar $name votes
+  if {[dict exists $votes $key]} {
+    set weight [expr {[dict get $votes $key] + $weight}]
+  }
+  dict set votes $key $weight
+}
+
+# The region whose box holds the point, or lies within reach of it across
+# (in um, by default half a micron, since tile pins stand just inside the
+# tile's edge)
+proc region_at {boxes x y {reach 0.5}} {
+  set reach [ord::microns_to_dbu $reach]
+  foreach entry $boxes {
+    lassign $entry region x1 y1 x2 y2
+    if {$x >= $x1 - $reach && $x <= $x2 + $reach && $y >= $y1 && $y <= $y2} {
+      return $region
+    }
+  }
+  return ""
+}
+
+# Cell area of each region against the free rows in its box
+proc report_regions {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set cells 0.0
+    foreach inst [$region getRegionInsts] {
+      set master [$inst getMaster]
+      set cells [expr {$cells + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    set rows 0.0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set width [expr {min([$row_box xMax], [$box xMax]) - max([$row_box xMin], [$box xMin])}]
+      if {$width > 0 && [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
+        set rows [expr {$rows + [ord::dbu_to_microns $width] * [ord::dbu_to_microns [$row_box dy]]}]
+      }
+    }
+    puts [format "region %s: %.1f of %.1f um2, %.0f%%" [$region getName] $cells $rows \
+      [expr {$rows > 0 ? 100.0 * $cells / $rows : 0}]]
+  }
+}

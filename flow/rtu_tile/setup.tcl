@@ -1,0 +1,42 @@
+# Lane tile settings
+
+set top rtu_tile
+set corners {SS FF}
+set macro_lefs {}
+set macro_libs {}
+
+# floorplan
+set utilization 0.60
+set aspect 0.5
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set pin_layer M4
+
+# routing and supply
+set signal_layers M2-M6
+set clock_layers M4-M6
+set supply_pin_layer M6
+
+# placement
+set buffer_ports 0
+set place_options {}
+set place_density 0.68
+set hold_margin 10
+set slvt_limit 0.35
+
+# scan
+set scan_exclude {}
+set scan_column 10.0
+
+# pipeline stage registers, for the stage balance report (R9 drives the outputs)
+set stage_registers {
+  1 r1_*
+  2 r2_*
+  3 r3_*
+  4 r4_*
+  5 r5_*
+  6 r6_*
+  7 r7_*
+  8 r8_*
+  9 {out_hit* out_distance* out_tag*}
+}

@@ -1,0 +1,169 @@
+# Top floorplan
+# A column of lane tiles, half above and half below a middle band that holds
+# the matrix cache. Each lane is a straight pipe, with its ray pins and
+# ingress ranks in a west strip beside its tile and its egress flops and
+# result pins in an east strip. The fill data register sits in a short band
+# at the north end, beside the fill pins, and drives the SRAM's write data
+# down the column. The fill index and valid stay with the valid flags in the
+# middle band, as does the register port on its slow clock.
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set site [find_site asap7sc7p5t]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set tile_master [$db findMaster rtu_tile]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+set sram_master [$db findMaster fakeram_256x128]
+set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
+
+# strips and bands
+# The west strip holds one lane's two ingress ranks beside each tile, with
+# a port buffer and a hold buffer for each ray pin. The east strip is as
+# narrow as an egress flop, a strong output buffer and a tap allow.
+set lane_ports [llength [get_ports -quiet ray_*]]
+set port_buffer_area [master_area BUFx2_ASAP7_75t_L]
+set west_area [expr {[scanned_cell_area [insts_matching [list {lane\[0\].u_ingress.*}]] $scan_exclude] \
+                     + 2 * $port_buffer_area * $lane_ports / $lanes}]
+set west_width [snap_up [expr {$west_area / $strip_density / $tile_height}] $site_width]
+set east_area [expr {[scanned_cell_area [insts_matching [list {lane\[0\].u_egress.*}]] $scan_exclude] \
+                     + 32 * $port_buffer_area}]
+set east_least [expr {[master_width SDFHx1_ASAP7_75t_L] + [master_width BUFx4_ASAP7_75t_L] \
+                      + [master_width $tap_cell] + 4 * $site_width}]
+set east_width [snap_up [expr {max($east_least, $east_area / $strip_density / $tile_height)}] $site_width]
+set width [expr {$west_width + $tile_width + $east_width}]
+
+# The north band holds its registers, about twice their area in logic, and
+# a port buffer and a hold buffer for each pin on the north edge.
+set north_pins [llength [get_ports -quiet {reg_* scan_* cfg_* test_mode}]]
+set north_area [expr {3 * [scanned_cell_area [insts_matching $north_cells] $scan_exclude] \
+                      + 2 * $port_buffer_area * $north_pins}]
+set north_height [snap_up [expr {$north_area / $strip_density / $width}] [expr {2 * $row_height}]]
+set band_height [snap_up [expr {$sram_height + 2 * $macro_halo}] [expr {2 * $row_height}]]
+set height [expr {$north_height + $lanes * $tile_height + $band_height}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
+  -core_area [list 0 0 $width $height]
+source [kit_path openRoad/make_tracks.tcl]
+
+# tiles, lane 0 at the north end, all at R0 and abutting
+set band_top [expr {$height - $north_height - $lanes / 2 * $tile_height}]
+set band_bottom [expr {$band_top - $band_height}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rtu_tile"} {
+    continue
+  }
+  set lane [lane_of [$inst getName]]
+  if {$lane < $lanes / 2} {
+    set y [expr {$band_top + ($lanes / 2 - 1 - $lane) * $tile_height}]
+  } else {
+    set y [expr {($lanes - 1 - $lane) * $tile_height}]
+  }
+  set tile_y($lane) $y
+  place_fixed $inst $west_width $y
+}
+
+# SRAM in the middle band, pins facing the broadcast trunk in the west
+# strip, behind a channel for the hold buffers of its inputs. The tiles abut
+# their strips, so rows are cut along their edges and only the SRAM gets a
+# keep-out all round.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set sram_x [expr {$west_width + $hold_channel}]
+    set sram_y [expr {$band_bottom + $macro_halo}]
+    place_fixed $inst $sram_x $sram_y
+  }
+}
+cut_rows -halo_width_x 0 -halo_width_y 0
+create_blockage -region [list [expr {$sram_x - $macro_halo}] [expr {$sram_y - $macro_halo}] \
+  [expr {$sram_x + $sram_width + $macro_halo}] [expr {$sram_y + $sram_height + $macro_halo}]]
+
+# regions: each lane's ingress and egress beside its tile, and the fill data
+# register in the north band
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set low $tile_y($lane)
+  set high [expr {$low + $tile_height}]
+  add_region ingress_$lane [list 0 $low $west_width $high] "lane\\\[$lane\\\].u_ingress.*"
+  add_region egress_$lane [list [expr {$width - $east_width}] $low $width $high] "lane\\\[$lane\\\].u_egress.*"
+}
+add_region north [list 0 [expr {$height - $north_height}] $width $height] {*}$north_cells
+
+# well taps in every row, since the stock insertion misses rows this narrow
+place_row_taps $tap_cell $tap_distance
+
+# pins: each lane's ray pins beside its tile, in the order of the tile's pins
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set ray {}
+  lappend ray {*}[bus_slice ray_origin_exp [expr {6 * $lane}] 6] {*}[bus_slice ray_node_exp [expr {6 * $lane}] 6]
+  foreach axis {0 1 2} {
+    lappend ray {*}[bus_slice ray_origin [expr {36 * $lane + 12 * $axis}] 12]
+    lappend ray {*}[bus_slice ray_direction [expr {24 * $lane + 8 * $axis}] 8]
+    foreach bus {ray_anchor ray_box_lo ray_box_hi} {
+      lappend ray {*}[bus_slice $bus [expr {36 * $lane + 12 * $axis}] 12]
+    }
+  }
+  lappend ray "ray_lane_valid\[$lane\]" {*}[bus_slice ray_tag [expr {18 * $lane}] 18]
+  set low [expr {$tile_y($lane) + 0.5}]
+  set high [expr {$tile_y($lane) + $tile_height - 0.5}]
+
+  # The fill pins share the west edge beside lane 0 at the north end.
+  if {$lane == 0} {
+    set fill [concat fill_valid [port_bits fill_index*] [port_bits fill_data*]]
+    set split [expr {$low + ($height - $low) * [llength $ray] / ([llength $ray] + [llength $fill])}]
+    place_edge_pins $fill west $pin_layer [list $split [expr {$height - 0.5}]]
+    set high $split
+  }
+  place_edge_pins $ray west $pin_layer [list $low $high]
+
+  set result [concat "res_valid\[$lane\]" "res_hit\[$lane\]" \
+    [bus_slice res_distance [expr {12 * $lane}] 12] [bus_slice res_tag [expr {18 * $lane}] 18]]
+  place_edge_pins $result east $pin_layer [list $tile_y($lane) [expr {$tile_y($lane) + $tile_height}]]
+}
+
+# group valid, instance, clock and reset at the middle band
+set middle [concat ray_valid [port_bits ray_instance*] clk rst_n]
+place_edge_pins $middle west $pin_layer [list [expr {$band_bottom + 1.0}] [expr {$band_top - 1.0}]]
+
+# register port, configuration clock and test pins on the north edge
+set north [concat [port_bits reg_*] cfg_clk cfg_rst_n scan_en test_mode [port_bits scan_in*] \
+  [port_bits scan_out*]]
+place_edge_pins $north north $north_pin_layer [list 1.0 [expr {$width - 1.0}]]
+
+# supply grid: rails and M5/M6 straps over the strips and bands, M7 over
+# everything and down onto the tiles' M6 pins, M8 and M9 under the bumps
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
+
+# Each rail's bumps stand on a square pitch, the two rails offset by half
+# of it, so each M8 and M9 strap runs under a line of one rail's bumps.
+set half_pitch [expr {$bump_pitch / 2.0}]
+set bump_offset [expr {$half_pitch / 2.0}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$half_pitch - 1.6}] -pitch $bump_pitch \
+  -offset $bump_offset
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$half_pitch - 1.6}] -pitch $bump_pitch \
+  -offset $bump_offset
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# The tiles bring their supply out on M6, under the M7 straps.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells rtu_tile -halo {0 0 0 0}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# The SRAM's supply pins run east to west on M4, under the M5 straps.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {0 0 0 0}
+add_pdn_connect -grid sram -layers {M4 M5}
+pdngen
+write_bumps [build_path bumps.tsv] $bump_pitch $bump_offset $bump_size

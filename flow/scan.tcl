@@ -1,0 +1,306 @@
+# Scan: flops become scan flops after the floorplan, and the chains are
+# stitched by location after a first global placement.
+# SDFH has the same D, CLK and QN as DFFHQN, so a swap keeps the function.
+# Its only output is QN, so each link of a chain inverts.
+
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(S?L)$} $master_name -> drive vt]} {
+    return SDFHx${drive}_ASAP7_75t_$vt
+  }
+  return ""
+}
+
+# Names keep the backslashes of escaped Verilog identifiers, and patterns
+# are matched against the name without them, as in lane\[0\].u_ingress.*
+proc matches_any {name patterns} {
+  set plain [string map {\\ {}} $name]
+  foreach pattern $patterns {
+    if {[string match $pattern $plain]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Area of the given cells once every flop outside the exclusions is a scan flop
+proc scanned_cell_area {insts exclude} {
+  set db [ord::get_db]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne "" && ![matches_any [$inst getName] $exclude]} {
+      set master [$db findMaster $twin]
+    }
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] \
+                            * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# A new instance of another master under the same name, nets and region,
+# since swapMaster refuses masters with other pins
+proc replace_master {inst master} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set region [$inst getRegion]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set new [odb::dbInst_create $block $master $name]
+  foreach {pin net} $connections {
+    [$new findITerm $pin] connect $net
+  }
+  if {$region ne "NULL"} {
+    $region addInst $new
+  }
+  return $new
+}
+
+# Swap flops for scan flops and tie their scan enable to the scan_en port
+proc swap_scan_flops {exclude} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  set plain {}
+  foreach inst [$block getInsts] {
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} {
+      continue
+    }
+    if {[matches_any [$inst getName] $exclude]} {
+      lappend plain [$inst getName]
+      continue
+    }
+    set inst [replace_master $inst [$db findMaster $twin]]
+    [$inst findITerm SE] connect $enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped, [llength $plain] left plain"
+  foreach name $plain {
+    puts "scan: plain $name"
+  }
+  return $swapped
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order flops along columns of the given width, up one column and down the
+# next from the west, or along rows of that height from the south
+proc serpentine {flops width {along columns}} {
+  set width_dbu [ord::microns_to_dbu $width]
+  set keyed {}
+  foreach inst $flops {
+    lassign [inst_centre $inst] x y
+    if {$along eq "rows"} {
+      lassign [list $y $x] x y
+    }
+    set column [expr {$x / $width_dbu}]
+    set key [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $key [$inst getName] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
+  }
+  return $ordered
+}
+
+# The net on an output pin, made if the pin drives nothing yet
+proc output_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set block [ord::get_db_block]
+    set name "scan_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+    set net [odb::dbNet_create $block [regsub -all {[^A-Za-z0-9_]} $name _]]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Stitch one chain from a scan_in port bit to a scan_out port bit through
+# links, each {instance input_pin output_pin}
+proc stitch_chain {scan_in scan_out links} {
+  set block [ord::get_db_block]
+  set previous [[$block findBTerm $scan_in] getNet]
+  foreach link $links {
+    lassign $link inst input output
+    set iterm [$inst findITerm $input]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $previous
+    set previous [output_net [$inst findITerm $output]]
+  }
+
+  # The port was tied low, or joined to a block's scan output, in the
+  # netlist; a tie cell goes if nothing else uses it. A buffer of its own
+  # then drives the port from beside the last link, so that the route to the
+  # port is buffered apart from the link's functional loads.
+  set port [$block findBTerm $scan_out]
+  set tied [$port getNet]
+  if {$tied ne "NULL"} {
+    $port disconnect
+    if {$tied ne $previous} {
+      remove_unloaded_ties $tied
+    }
+  }
+  set name [regsub -all {[^A-Za-z0-9]} $scan_out _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}buffer]
+  set end [[$previous getFirstOutput] getBBox]
+  $buffer setLocation [$end xCenter] [$end yCenter]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set net [odb::dbNet_create $block ${name}net]
+  [$buffer findITerm Y] connect $net
+  $port connect $net
+}
+
+proc remove_unloaded_ties {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach inst $drivers {
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+proc flop_links {flops} {
+  return [lmap inst $flops {list $inst SI QN}]
+}
+
+# Record of the chains: chain, position and instance, one line each
+proc write_chains {file chains} {
+  set out [open $file w]
+  puts $out "chain\tposition\tinstance"
+  dict for {chain links} $chains {
+    set position 0
+    foreach link $links {
+      puts $out "$chain\t$position\t[[lindex $link 0] getName]"
+      incr position
+    }
+  }
+  close $out
+}
+
+# Tile: two chains of equal length, chain 0 in the south half and chain 1 in
+# the north half, each run in columns from the west edge
+proc plan_scan_chains_rtu_tile {column_width} {
+  set flops [scan_flops]
+  set keyed [lmap inst $flops {list [lindex [inst_centre $inst] 1] [$inst getName] $inst}]
+  set by_height [lmap item [lsort -index 0 -integer [lsort -index 1 $keyed]] {lindex $item 2}]
+  set half [expr {[llength $by_height] / 2}]
+  dict set chains 0 [flop_links [serpentine [lrange $by_height 0 [expr {$half - 1}]] $column_width]]
+  dict set chains 1 [flop_links [serpentine [lrange $by_height $half end] $column_width]]
+  return $chains
+}
+
+# The clock port that reaches a flop, through buffers, inverters and clock gates
+proc clock_port {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set gate [$driver getInst]
+    set iterm [$gate findITerm [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]]
+  }
+  return ""
+}
+
+# Top: chain 2i runs through lane i's ingress ranks, then tile i's chain 0,
+# and chain 2i+1 through tile i's chain 1, then lane i's egress flops. The last
+# two hold the rest of the core domain and the configuration domain, which
+# lie in the bands, so they run along rows.
+proc plan_scan_chains_rtu_top {column_width} {
+  set lanes [llength [insts_of_master rtu_tile]]
+  set central {}
+  set config {}
+  foreach inst [scan_flops] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^lane\[(\d+)\]\.u_(ingress|egress)\.} $name -> lane unit]} {
+      lappend strip($unit,$lane) $inst
+    } elseif {[clock_port $inst] eq "cfg_clk"} {
+      lappend config $inst
+    } elseif {[clock_port $inst] eq "clk"} {
+      lappend central $inst
+    } else {
+      error "scan flop [$inst getName] has no clock from a port"
+    }
+  }
+  foreach tile [insts_of_master rtu_tile] {
+    set lane [lane_of [$tile getName]]
+    dict set chains [expr {2 * $lane}] [concat \
+      [flop_links [serpentine $strip(ingress,$lane) $column_width]] [list [list $tile scan_in\[0\] scan_out\[0\]]]]
+    dict set chains [expr {2 * $lane + 1}] [concat \
+      [list [list $tile scan_in\[1\] scan_out\[1\]]] [flop_links [serpentine $strip(egress,$lane) $column_width]]]
+  }
+  dict set chains [expr {2 * $lanes}] [flop_links [serpentine $central $column_width rows]]
+  dict set chains [expr {2 * $lanes + 1}] [flop_links [serpentine $config $column_width rows]]
+  return $chains
+}
+
+proc insts_of_master {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc stitch_scan_chains {chains} {
+  dict for {chain links} $chains {
+    stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $links
+    puts "scan: chain $chain has [llength $links] links"
+  }
+}

@@ -1,0 +1,54 @@
+# Placement stage: global placement, scan stitching, legal placement and
+# repair at the slow corner, hold at the fast one
+
+source flow/lib.tcl
+source flow/scan.tcl
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+
+read_kit $corners $macro_lefs $macro_libs
+read_stage floorplan
+read_constraints $::env(FLOW_SDC)
+set_timing_setup
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# first placement, then the chains by location
+if {$buffer_ports} {
+  buffer_ports -inputs -outputs
+  adopt_into_regions
+}
+global_placement -timing_driven -density $place_density {*}$place_options
+adopt_into_regions
+set chains [plan_scan_chains_$top $scan_column]
+stitch_scan_chains $chains
+adopt_into_regions
+write_chains [build_path scan_chains.tsv] $chains
+
+# again with the chains, then legal rows and repair
+global_placement -timing_driven -incremental -density $place_density {*}$place_options
+adopt_into_regions
+estimate_parasitics -placement
+repair_design
+adopt_into_regions
+report_regions
+detailed_placement
+repair_timing -setup
+limit_slvt $slvt_limit
+repair_timing -setup -skip_vt_swap
+repair_timing -hold -hold_margin $hold_margin
+adopt_into_regions
+detailed_placement
+global_connect
+
+# reports
+estimate_parasitics -placement
+report_placed_design [build_path place.rpt]
+if {[info exists stage_registers]} {
+  report_stage_paths [build_path stages.tsv] $stage_registers
+}
+write_verilog -remove_cells $tap_cell [build_path $top.place.v]
+write_stage place
+
+# checks, after the database is written so that a miss can be looked at
+check_placement -verbose
+check_supplies
+check_unconstrained [build_path unconstrained.rpt]
