@@ -170,9 +170,10 @@ where the access is performed.
 =====================================  ==========================  =====================
 counter                                event at the ports          counter includes it
 =====================================  ==========================  =====================
-GROUPS, PAIRS, UNFILLED                group sampled at edge n     after edge n+2
+GROUPS, UNFILLED                       group sampled at edge n     after edge n+2
+PAIRS                                  group sampled at edge n     after edge n+3
 FILLS, COLLISIONS                      fill sampled at edge n      after edge n+2
-HITS                                   group sampled at edge n     after edge n+13
+HITS                                   group sampled at edge n     after edge n+14
 =====================================  ==========================  =====================
 
 The STATUS bits are set after edge n+2 of their event. CONTROL bit 0 is applied at the
@@ -236,3 +237,19 @@ configuration reset during an access        the access is dropped without ``reg_
 request while the configuration side is     ignored until the reset takes effect and ends
 in reset
 ==========================================  =============================================
+
+Test mode
+=========
+
+With ``test_mode`` at 1 and ``scan_en`` at 0 (scan capture) the unit works as in
+functional mode with two differences:
+
+* The reset synchronizers are bypassed. ``rst_n`` sampled at core edge ``k`` takes effect
+  at edge ``k + 2`` (the two distribution registers remain), and ``cfg_rst_n`` acts on the
+  configuration side at the first configuration edge where it is low.
+* The matrix cache output is replaced by a registered copy of the last data written to
+  the SRAM (bits 93 to 0 of the last accepted fill), so every group uses the most recently
+  filled matrix whatever its instance. The valid flags work as in functional mode.
+
+With ``scan_en`` at 1 every register shifts its scan input and the outputs carry no
+meaning.

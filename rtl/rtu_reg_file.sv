@@ -47,6 +47,7 @@ module rtu_reg_file #(
   logic [1:0]                           status;
   logic [1:0]                           status_clear;
   logic [COUNT_WIDTH-1:0]               hit_count;
+  logic [LANES-1:0]                     hit_held;
   logic [COUNT_WIDTH-1:0]               hit_event;
   logic [COUNTERS-1:0][COUNT_WIDTH-1:0] increment;
   logic [COUNTERS-1:0][31:0]            counter;
@@ -96,11 +97,20 @@ module rtu_reg_file #(
   end
 
   // hit count (res_hit is low whenever res_valid is)
+  // The hit bits come from the whole column, so they are registered here before
+  // the count.
+  always_ff @(posedge clk) begin
+    if (!rst_local_n)
+      hit_held <= '0;
+    else
+      hit_held <= res_hit;
+  end
+
   rtu_popcount #(
     .WIDTH       (LANES),
     .COUNT_WIDTH (COUNT_WIDTH)
   ) u_hit_count (
-    .bits  (res_hit),
+    .bits  (hit_held),
     .count (hit_count)
   );
 
@@ -112,8 +122,9 @@ module rtu_reg_file #(
   end
 
   // Counters add their event two edges after the edge that samples
-  // ray_valid or fill_valid (GROUPS, PAIRS, FILLS, COLLISIONS, UNFILLED),
-  // and one edge after the edge at which res_ is sampled downstream (HITS).
+  // ray_valid or fill_valid (GROUPS, FILLS, COLLISIONS, UNFILLED), three
+  // edges after it (PAIRS), and two edges after the edge at which res_ is
+  // sampled downstream (HITS).
   // A clear in the cycle of an add wins.
   assign increment[0] = COUNT_WIDTH'(event_group);
   assign increment[1] = event_pairs;

@@ -40,6 +40,7 @@ module rtu_sequencer #(
   logic                   collision;
   logic [255:0]           entry_valid;
   logic [COUNT_WIDTH-1:0] pair_count;
+  logic [LANES-1:0]       pair_valid_held;
 
   // region reset
   always_ff @(posedge clk) begin
@@ -102,12 +103,21 @@ module rtu_sequencer #(
       unfilled <= group_valid & ~entry_valid[group_instance];
   end
 
+  // The lanes' valid bits come from the whole column, so they are registered here
+  // before the count, and PAIRS lags GROUPS by a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_local_n)
+      pair_valid_held <= '0;
+    else
+      pair_valid_held <= pair_valid;
+  end
+
   // event pulses
   rtu_popcount #(
     .WIDTH       (LANES),
     .COUNT_WIDTH (COUNT_WIDTH)
   ) u_pair_count (
-    .bits  (pair_valid),
+    .bits  (pair_valid_held),
     .count (pair_count)
   );
 
