@@ -34,7 +34,7 @@ SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 LAYOUT_SCRIPTS := flow/lib.tcl flow/scan.tcl
 
 .PHONY: all tile-synth tile-floorplan tile-place tile-balance tile-views tile-equivalence tile-image \
-        top-synth top-floorplan top-place top-image ci ci-flow ci-floorplan-check
+        top-synth top-floorplan top-place top-image ci ci-model ci-function ci-flow ci-early ci-floorplan-check
 
 all: top-place
 
@@ -154,15 +154,28 @@ $(TOP)/place_band.png: $(TOP)/place.odb flow/image.tcl
 # an open supply, then the placed netlist against the RTL
 ci-flow: tile-place tile-equivalence
 
-ci-floorplan-check: $(TILE)/place.odb
+# The placed tile and top against the floorplan and scan targets
+ci-floorplan-check: $(TILE)/place.odb $(TOP)/place.odb
 	$(PYTHON) scripts/floorplan_check.py --level rtu_tile --def $(TILE)/place.def \
 	  --settings flow/rtu_tile/setup.tcl --report $(TILE)/floorplan.rpt --lef $(CELL_LEFS)
-	@if [ -f $(TOP)/place.odb ]; then \
-	  $(PYTHON) scripts/floorplan_check.py --level rtu_top --def $(TOP)/place.def \
-	    --settings flow/rtu_top/setup.tcl --report $(TOP)/floorplan.rpt \
-	    --lef $(CELL_LEFS) $(SRAM_LEF) $(TILE_VIEWS); \
-	else \
-	  echo "rtu_top: not placed yet, so not checked"; \
-	fi
+	$(PYTHON) scripts/floorplan_check.py --level rtu_top --def $(TOP)/place.def \
+	  --settings flow/rtu_top/setup.tcl --report $(TOP)/floorplan.rpt \
+	  --lef $(CELL_LEFS) $(SRAM_LEF) $(TILE_VIEWS)
 
-ci: ci-flow ci-floorplan-check tile-balance
+# The reference model's own tests
+ci-model:
+	$(PYTHON) -m unittest model/test_rtu_model.py
+
+# The testbench on the RTL, its coverage and mutants, by the sign-off command
+CI_OUT := build/ci
+ci-function:
+	signoff lock
+	signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/rtu_top
+	signoff run signoff/rtu_tile.toml --only lock,design,bench -j 8 --out $(CI_OUT)/rtu_tile
+
+# Constraints and taps of each placed level, before routing
+ci-early: $(TILE)/place.odb $(TOP)/place.odb
+	signoff run signoff/rtu_tile.toml --early $(TILE)/place.def -j 8 --out $(CI_OUT)/rtu_tile.early
+	signoff run signoff/rtu_top.toml --early $(TOP)/place.def -j 8 --out $(CI_OUT)/rtu_top.early
+
+ci: ci-model ci-function ci-flow tile-balance top-place ci-early ci-floorplan-check

@@ -42,6 +42,13 @@ if {$constraint_mode eq "func"} {
     set_case_analysis 0 [get_ports {scan_en test_mode}] ;# functional mode: scan muxes on their data inputs, reset synchronizers in use
 } elseif {$constraint_mode eq "shift"} {
     set_case_analysis 1 [get_ports {scan_en test_mode}] ;# shift mode: chains shifting, resets driven from the pins, SRAM output replaced by its write copy
+} else {
+    # The layout flow holds test_mode at 0. Its bypass paths are timed by sign-off's shift mode at 10 ns.
+    set_case_analysis 0 [get_ports test_mode]
+    # The layout flow keeps scan_en free so that shift paths are repaired for hold, but it does not time scan_en
+    # itself against the 909 ps core clock: the tester holds it for whole shift cycles of 10 ns, and the flow
+    # builds its buffer tree by slew and fanout. This exception exists only in the flow, never in a sign-off mode.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Port drivers and loads
