@@ -108,6 +108,14 @@ set_input_delay {*}$config_outside -min 0 $config_scan_input
 set_output_delay {*}$config_outside -max [expr {0.25 * $config_period}] $config_scan_output
 set_output_delay {*}$config_outside -min 0 $config_scan_output
 
+# The scan pins reach chain ends along the whole 1 mm column. They carry data only in shift mode, which sign-off times
+# at 10 ns, so the layout flow drops their setup against the 909 ps core clock and keeps their hold. This exception
+# exists only in the flow, never in a sign-off mode.
+if {$constraint_mode eq ""} {
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
+}
+
 # scan_en and test_mode are changed only between test phases, with the clocks stopped or slow, so they claim no time
 # outside. Sign-off holds both by case analysis, and the layout flow times their trees against clk.
 set test_controls [get_ports {scan_en test_mode}]
@@ -121,8 +129,11 @@ set_input_delay {*}$core_outside -min 0 $test_controls
 # the bound replaces the setup check they would give.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
+# Each bound is one period of the synchronizer's own clock: 909 ps for rst_n, and 5 ns for cfg_rst_n, which enters on
+# the north edge and reaches its synchronizer in the middle band.
 set asynchronous_resets [get_ports {rst_n cfg_rst_n}]
-set_max_delay -ignore_clock_latency -from $asynchronous_resets 909
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 909
+set_max_delay -ignore_clock_latency -from [get_ports cfg_rst_n] 5000
 set_false_path -hold -from $asynchronous_resets
 
 # Clock-domain crossings
@@ -132,5 +143,10 @@ set_false_path -hold -from $asynchronous_resets
 # that wait, and drop hold.
 set_max_delay -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk] 909
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk] 909
+# The read data is held from the core's acknowledge on, and the configuration side takes it only once that
+# acknowledge has passed both synchronizer stages, at least two cfg_clk periods later. One cfg_clk period of wire and
+# logic therefore cannot reach the capture edge.
+set_max_delay -ignore_clock_latency -from [get_pins -hierarchical u_reg_file.core_rdata*/CLK] \
+    -to [get_pins -hierarchical u_reg_port.reg_rdata*/D] 5000
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
