@@ -72,7 +72,7 @@ rotated, and then the anchor and box plane are subtracted, so a slab distance is
 contains the exact value under the true matrix: every step that drops bits rounds outward
 or adds its error bound to the interval. So a true hit is never reported as a miss. The
 price is some false hits, which the traversal resolves one level down. On the random test
-of the reference model, 9,616 of 20,000 pairs hit under exact arithmetic and 12,749 were
+of the reference model, 9,246 of 20,000 pairs hit under exact arithmetic and 11,909 were
 reported as hits.
 
 The reference model (``model/rtu_model.py``, function ``lane_trace``) is the bit-exact

@@ -1,0 +1,39 @@
+====
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV,
+30 ps of setup uncertainty and, until clock tree synthesis, ideal clocks. Areas are
+standard-cell areas without the SRAM. A commit in parentheses means the run was made
+on the working tree just before that commit, whose changes it motivated.
+
+=====  =========  ===============  =========  =========  =====  ========  ====  =========  =======  =========================
+run    level      stage reached    WNS (ps)   TNS (ps)   hold   overflow  DRC   area um2   cells    commit, record
+=====  =========  ===============  =========  =========  =====  ========  ====  =========  =======  =========================
+R01    both       synthesis        \+1 / +5   0          \-     \-        \-    3,627      27,567   f8b6b8a, `R01`_
+                                                                                 (tile)     17,465
+                                                                                            (top)
+R02    rtu_tile   placement        \-72       \-         \-     \-        \-    \-         \-       (f8b6b8a), `R03`_
+R03    rtu_tile   placement        0          0          0      \-        \-    4,002      28,667   88a811e, `R03`_
+R04    rtu_top    placement        \-1,701    \-393,078  0      \-        \-    4,636      28,589   (88a811e), `R07`_
+R05    rtu_top    placement        \-540      \-143,181  0      \-        \-    4,579      28,103   88a811e, `R07`_
+R06    rtu_top    placement        \-410      \-5,607    0      \-        \-    4,550      27,939   33410fa, `R07`_
+R07    rtu_top    placement        0          0          0      \-        \-    4,544      28,023   e960b51, `R07`_
+=====  =========  ===============  =========  =========  =====  ========  ====  =========  =======  =========================
+
+Function runs of the sign-off command on the RTL:
+
+=====  ===================================  ====================================================  =========
+run    checks                               result                                                commit
+=====  ===================================  ====================================================  =========
+F01    lock, design, bench (top)            11 of 11 runs pass; 16 lanes, 15.75 pairs a cycle,    f8b6b8a
+                                            fill fraction 0.015625, latency 12
+F02    mutants (top)                        24 of 30 caught (bar 26), 18 of 20 in control (bar    f8b6b8a
+                                            14); `F02`_
+F03    coverage (top)                       100% of 361 lines and of 133 branches                 f8b6b8a
+=====  ===================================  ====================================================  =========
+
+.. _R01: R01_first_synthesis.rst
+.. _R03: R03_tile_placement.rst
+.. _R07: R07_top_placement.rst
+.. _F02: F02_mutants.rst
