@@ -73,7 +73,8 @@
       "+test=cfg_reset",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -245,11 +245,15 @@ With ``test_mode`` at 1 and ``scan_en`` at 0 (scan capture) the unit works as in
 functional mode with two differences:
 
 * The reset synchronizers are bypassed. ``rst_n`` sampled at core edge ``k`` takes effect
-  at edge ``k + 2`` (the two distribution registers remain), and ``cfg_rst_n`` acts on the
-  configuration side at the first configuration edge where it is low.
+  at edge ``k + 2`` (the two distribution registers remain): after a release sampled at
+  edge ``k`` a group at edge ``k + 2`` is accepted and one at ``k + 1`` is not.
+  ``cfg_rst_n`` acts on the configuration side at each configuration edge where it is
+  sampled low, and a request sampled at the edge where it is first sampled high is
+  served.
 * The matrix cache output is replaced by a registered copy of the last data written to
   the SRAM (bits 93 to 0 of the last accepted fill), so every group uses the most recently
   filled matrix whatever its instance. The valid flags work as in functional mode.
 
+``test_mode`` is expected to change only with both resets released and the core idle.
 With ``scan_en`` at 1 every register shifts its scan input and the outputs carry no
 meaning.

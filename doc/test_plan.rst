@@ -44,7 +44,8 @@ fill_hazards        fill and group in one cycle, group after a fill to the same 
                     against the model's sequencing
 unfilled            a group on an unfilled instance (DR-6)
 arith               the directed arithmetic cases (DR-2, DR-3, DR-7, DR-8, SR-1, SR-2) and
-                    boundary cases of the shifters and the divider
+                    2,247 boundary pairs: scale and narrowing shifter edges, boxes behind
+                    the origin, aligned-origin range ends and divider mantissas
 reg_reset           ``rst_n`` pulsed at each phase of a read and a write (DR-4), and a
                     request raised as soon as ``reg_ack`` falls (SR-3)
 core_reset          the core reset alone in mid-traffic and the first group after it
@@ -52,6 +53,8 @@ core_reset          the core reset alone in mid-traffic and the first group afte
 cfg_reset           the configuration reset alone in mid-access and mid-traffic
 registers           every register, the counters against the traffic sent
 random (seeds 1,2)  random groups, fills, lane masks and idle cycles
+test_mode           the SRAM's write copy and the bypassed reset synchronizers, with
+                    ``scan_en`` at 0
 ==================  =====================================================================
 
 Layout and project scripts

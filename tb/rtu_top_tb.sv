@@ -6,13 +6,14 @@ module rtu_top_tb;
   localparam int LANES = 16;
   localparam int LATENCY = 12;
   localparam int RING = 64;
-  localparam int RECORDS = 8192;
-  localparam int MATRICES = 64;
+  localparam int RECORDS = 16384;
+  localparam int MATRICES = 1024;
   localparam int SEQUENCE_LINES = 512;
   localparam int MAX_EDGES = 32768;
   localparam int POOL_BASE = 0;
   localparam int ARITH_BASE = 4096;
   localparam int TWINS_BASE = 6144;
+  localparam int CORNERS_BASE = 8192;
   localparam int POOL_MATRICES = 16;
   localparam int UNFILLED = -1;
   localparam logic [31:0] ID_VALUE = 32'h5254_5500 + LANES;
@@ -176,11 +177,13 @@ module rtu_top_tb;
   int pool_cursor [0:MATRICES-1];
   int arith_count = 0;
   int directed_count = 0;
+  int corner_count = 0;
 
   // Pair records as tests/cases/gen_cases.py lays them out: [197:0] the lane's port fields with
-  // the tag on top, [205:198] matrix id, [206] hit, [218:207] distance, [219] directed, [255] present
+  // the tag on top, {[221:220], [205:198]} matrix id, [206] hit, [218:207] distance, [219] directed,
+  // [255] present
   function automatic int record_matrix(input int index);
-    return int'(records[index][205:198]);
+    return int'({records[index][221:220], records[index][205:198]});
   endfunction
 
   function automatic bit record_hit(input int index);
@@ -206,6 +209,7 @@ module rtu_top_tb;
     $readmemh("tests/cases/pairs.hex", records, POOL_BASE);
     $readmemh("tests/cases/arith.hex", records, ARITH_BASE);
     $readmemh("tests/cases/twins.hex", records, TWINS_BASE);
+    $readmemh("tests/cases/corners.hex", records, CORNERS_BASE);
     $readmemh("tests/cases/sequence.hex", sequence_lines);
 
     for (int index = 0; index < RECORDS; index++) begin
@@ -221,12 +225,15 @@ module rtu_top_tb;
       arith_count++;
       directed_count += int'(records[index][219]);
     end
+    for (int index = CORNERS_BASE; index < RECORDS && records[index][255] === 1'b1; index++)
+      corner_count++;
     for (int id = 0; id < POOL_MATRICES; id++) begin
       if (pool_count[id] < LANES)
         fail($sformatf("pair pool of matrix %0d has %0d pairs", id, pool_count[id]));
     end
-    if (arith_count == 0 || directed_count < 8)
-      fail($sformatf("%0d arithmetic cases loaded, %0d of them directed", arith_count, directed_count));
+    if (arith_count == 0 || directed_count < 8 || corner_count == 0)
+      fail($sformatf("%0d arithmetic cases loaded, %0d of them directed, and %0d corner cases", arith_count,
+                     directed_count, corner_count));
   endtask
 
   // Random numbers, the same sequence in every simulator
@@ -259,6 +266,7 @@ module rtu_top_tb;
   // Bench view of the core
 
   int entry_matrix [0:255];
+  int copy_matrix = UNFILLED;
   bit count_enable = 1'b1;
   bit status_collision = 1'b0;
   bit status_unfilled = 1'b0;
@@ -291,10 +299,13 @@ module rtu_top_tb;
       edge_time[clk_edges] = $realtime;
   end
 
+  // rst_n sampled at edge k acts at edge k + 4, or k + 2 in test_mode with its synchronizer bypassed
+  int core_reset_delay = 4;
+
   function automatic bit reset_acts_at(input int edge_number);
     if (edge_number <= 4)
       return 1'b1;
-    return !rst_sampled[(edge_number - 4) % RING];
+    return !rst_sampled[(edge_number - core_reset_delay) % RING];
   endfunction
 
   function automatic int popcount(input logic [LANES-1:0] mask);
@@ -375,12 +386,23 @@ module rtu_top_tb;
     count_unfilled = 0;
   endtask
 
+  // The matrix a group on an entry meets: the entry's own, or in test_mode the copy of the last
+  // accepted fill for every valid entry
+  function automatic int entry_source(input int entry_index);
+    if (test_mode !== 1'b1 || entry_matrix[entry_index] == UNFILLED)
+      return entry_matrix[entry_index];
+    return copy_matrix;
+  endfunction
+
   task automatic accept_group(input int upcoming);
     int slot = (upcoming + LATENCY) % RING;
-    int matrix_id = entry_matrix[next_instance];
+    int matrix_id = entry_source(next_instance);
     bit unfilled = (matrix_id == UNFILLED);
     int index;
     logic [13:0] model_result;
+
+    if (test_mode === 1'b1 && entry_matrix[next_instance] != UNFILLED && copy_matrix == UNFILLED)
+      fail("bench error: a group on a valid entry in test_mode before any fill");
 
     for (int lane = 0; lane < lane_count; lane++) begin
       index = next_record[lane];
@@ -493,6 +515,7 @@ module rtu_top_tb;
         status_collision = 1'b1;
       end else begin
         entry_matrix[next_fill_index] = next_fill_matrix;
+        copy_matrix = next_fill_matrix;
         if (count_enable)
           count_fills++;
         last_fill_edge = upcoming;
@@ -531,7 +554,7 @@ module rtu_top_tb;
 
   // Pairs for the matrix the entry holds now
   task automatic lanes_for(input int entry_index);
-    pool_lanes(entry_matrix[entry_index] == UNFILLED ? next_random() % POOL_MATRICES : entry_matrix[entry_index]);
+    pool_lanes(entry_source(entry_index) == UNFILLED ? next_random() % POOL_MATRICES : entry_source(entry_index));
   endtask
 
   task automatic group(input int entry_index, input logic [LANES-1:0] mask);
@@ -584,15 +607,24 @@ module rtu_top_tb;
     req_sampled = reg_req;
   end
 
+  // cfg_rst_n sampled at cfg edge k acts at edge k + 2, or at edge k itself in test_mode
+  int cfg_reset_delay = 2;
+
   function automatic bit cfg_reset_acts_at(input int edge_number);
     if (edge_number <= 2)
       return 1'b1;
-    return !cfg_sampled[(edge_number - 2) % RING];
+    return !cfg_sampled[(edge_number - cfg_reset_delay) % RING];
   endfunction
 
-  // reg_ack rises only for a request, and both outputs are zero while the port is in reset
+  // reg_ack rises only for a request, both outputs are zero while the port is in reset, and
+  // reg_rdata changes only in the cycle where reg_ack rises
+  logic [31:0] last_rdata_seen = '0;
+
   always @(negedge cfg_clk) begin
-    if (cfg_reset_acts_at(cfg_edges) && cfg_edges > 2) begin
+    bit in_reset;
+
+    in_reset = cfg_reset_acts_at(cfg_edges) && cfg_edges > 2;
+    if (in_reset) begin
       cfg_checks = 1'b1;
       if (reg_ack !== 1'b0 || reg_rdata !== 32'h0)
         fail($sformatf("configuration side in reset but reg_ack %b reg_rdata %h", reg_ack, reg_rdata));
@@ -602,8 +634,11 @@ module rtu_top_tb;
         fail("reg_ack unknown");
       if (reg_ack === 1'b1 && last_ack_seen === 1'b0 && req_sampled !== 1'b1)
         fail("reg_ack rose without a request");
+      if (!in_reset && !(reg_ack === 1'b1 && last_ack_seen === 1'b0) && reg_rdata !== last_rdata_seen)
+        fail($sformatf("reg_rdata changed from %h to %h without a rising reg_ack", last_rdata_seen, reg_rdata));
     end
     last_ack_seen = reg_ack;
+    last_rdata_seen = reg_rdata;
   end
 
   task automatic cfg_tick(input int cycles = 1);
@@ -974,41 +1009,45 @@ module rtu_top_tb;
     check_registers("after the core reset");
   endtask
 
-  // Directed and corner arithmetic, each case on two different lanes
+  // Directed and corner arithmetic. Each lane has its own copy of the datapath, so every case
+  // goes through every lane, one rotation of the run's lanes per pass.
 
-  task automatic run_arith();
+  task automatic run_records(input int first_record, input int count);
     int index;
     int matrix_id;
     int lane;
     int run_first;
     int run_end;
 
-    start();
-    for (int rotation = 0; rotation < 2; rotation++) begin
-      index = ARITH_BASE;
-      while (index < ARITH_BASE + arith_count) begin
-        matrix_id = record_matrix(index);
-        run_first = index;
-        while (index < ARITH_BASE + arith_count && record_matrix(index) == matrix_id) begin
-          if (records[index][219] && !record_hit(index))
-            fail($sformatf("directed record %0d does not hit in the model", index));
-          index++;
-        end
-        run_end = index;
-        fill(matrix_id, matrix_id);
-
-        // lanes taken in turn from the run, starting at lane 0 or at lane 7
+    index = first_record;
+    while (index < first_record + count) begin
+      matrix_id = record_matrix(index);
+      run_first = index;
+      while (index < first_record + count && record_matrix(index) == matrix_id) begin
+        if (records[index][219] && !record_hit(index))
+          fail($sformatf("directed record %0d does not hit in the model", index));
+        index++;
+      end
+      run_end = index;
+      fill(matrix_id % 256, matrix_id);
+      for (int rotation = 0; rotation < LANES; rotation++) begin
         for (int first = run_first; first < run_end; first += LANES) begin
           next_mask = '0;
           for (int slot = 0; slot < lane_count; slot++) begin
-            lane = (slot + rotation * 7) % LANES;
+            lane = (slot + rotation) % LANES;
             next_record[lane] = first + slot < run_end ? first + slot : run_first;
             next_mask[lane] = first + slot < run_end;
           end
-          group(matrix_id, next_mask);
+          group(matrix_id % 256, next_mask);
         end
       end
     end
+  endtask
+
+  task automatic run_arith();
+    start();
+    run_records(ARITH_BASE, arith_count);
+    run_records(CORNERS_BASE, corner_count);
     drain();
     check_registers("after the arithmetic cases");
   endtask
@@ -1487,9 +1526,180 @@ module rtu_top_tb;
   endtask
 
   task automatic pool_lanes_random(input int entry_index);
-    int matrix_id = entry_matrix[entry_index] == UNFILLED ? random_below(POOL_MATRICES) : entry_matrix[entry_index];
+    int matrix_id = entry_source(entry_index) == UNFILLED ? random_below(POOL_MATRICES) : entry_source(entry_index);
     for (int lane = 0; lane < lane_count; lane++)
       next_record[lane] = pool_first[matrix_id] + random_below(pool_count[matrix_id]);
+  endtask
+
+  // test_mode with scan_en at 0. Assumed where the interface says nothing: test_mode is switched
+  // while both resets are released and the core is idle, the copy serves groups only after a fill
+  // in test_mode, and cfg_rst_n sampled high at a cfg edge lets that edge sample a request.
+
+  task automatic enter_test_mode();
+    drain();
+    @(negedge clk);
+    test_mode = 1'b1;
+    core_reset_delay = 2;
+    cfg_reset_delay = 0;
+    copy_matrix = UNFILLED;
+    tick(4);
+  endtask
+
+  // A valid entry other than the one last filled, else the last one
+  function automatic int some_valid_entry(input int avoid);
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      int entry_index = 40 + random_below(32);
+      if (entry_matrix[entry_index] != UNFILLED && entry_index != avoid)
+        return entry_index;
+    end
+    return avoid;
+  endfunction
+
+  task automatic test_mode_copy();
+    int member;
+    int entry_index;
+    int last_entry;
+
+    // entries filled before the switch, after it, and never filled
+    fill(40, 3);
+    tick(2);
+    pool_group(40);
+    pool_group(0);
+    pool_group(1);
+    pool_group(99);
+    tick(2);
+
+    // a group right after a fill, and a fill dropped for a collision
+    fill(41, 5);
+    pool_group(0);
+    pool_group(41);
+    lanes_for(40);
+    group_with_fill(40, '1, 42, 6);
+    pool_group(40);
+    pool_group(42, 16'h0ff0);
+
+    // the same rays under four matrices in turn, on any valid entry
+    for (int set_index = 0; set_index < 4; set_index++) begin
+      for (int step = 0; step < 24; step++) begin
+        member = random_below(4);
+        last_entry = 40 + random_below(32);
+        fill(last_entry, set_index * 4 + member);
+        if (random_below(3) == 0)
+          tick(1 + random_below(3));
+        twin_lanes(set_index, member);
+        group(some_valid_entry(last_entry), '1);
+        if (random_below(2) == 0) begin
+          twin_lanes(set_index, member);
+          group(some_valid_entry(last_entry), LANES'(next_random()));
+        end
+      end
+    end
+
+    // random groups, fills and collisions
+    for (int cycle = 0; cycle < 600; cycle++) begin
+      entry_index = 40 + random_below(40);
+      case (random_below(8))
+        0: fill(entry_index, random_below(POOL_MATRICES));
+        1: begin
+          pool_lanes_random(entry_index);
+          next_fill = 1'b1;
+          next_fill_index = 8'(40 + random_below(40));
+          next_fill_matrix = random_below(POOL_MATRICES);
+          group(entry_index, '1);
+        end
+        2: tick(1 + random_below(2));
+        default: begin
+          pool_lanes_random(entry_index);
+          group(entry_index, random_below(4) == 0 ? LANES'(next_random()) : '1);
+        end
+      endcase
+    end
+    drain();
+    check_registers("after test_mode traffic");
+  endtask
+
+  // rst_n sampled at edge k acts at edge k + 2 with groups on every edge around both changes
+  task automatic test_mode_core_reset(input int low_cycles);
+    int assert_edge;
+    int release_edge;
+
+    fill(40, 8);
+    tick(2);
+    for (int cycle = 0; cycle < 20; cycle++)
+      pool_group(40);
+    next_rst_n = 1'b0;
+    pool_group(40);
+    assert_edge = driven_edge;
+    for (int cycle = 1; cycle < low_cycles; cycle++)
+      pool_group(40);
+    next_rst_n = 1'b1;
+    pool_group(40);
+    release_edge = driven_edge;
+    for (int cycle = 0; cycle < 6; cycle++)
+      pool_group(40);
+    fill(40, 9);
+    for (int cycle = 0; cycle < 20; cycle++)
+      pool_group(40 + cycle % 2);
+    drain();
+    if (reset_acts_edge != assert_edge + 2 || release_acts_edge != release_edge + 2 ||
+        first_accepted_edge != release_edge + 2)
+      fail($sformatf("bench error: reset at edges %0d and %0d, acted at %0d and %0d, first group at %0d",
+                     assert_edge, release_edge, reset_acts_edge, release_acts_edge, first_accepted_edge));
+    if (results_by_edge[assert_edge + 2] != LANES || results_by_edge[assert_edge + 3] != 0 ||
+        results_by_edge[release_edge + 1 + LATENCY] != 0 || results_by_edge[release_edge + 2 + LATENCY] != LANES)
+      fail("bench error: the reset edges did not meet full traffic");
+    check_registers("after a test_mode core reset");
+  endtask
+
+  // cfg_rst_n acts at the first cfg edge where it is low; the next request goes out at the edge
+  // where it is high again
+  task automatic test_mode_cfg_pulse(input int low_cycles);
+    cfg_rst_n = 1'b0;
+    cfg_tick(1);
+    reg_req = 1'b0;
+    cfg_tick(low_cycles - 1);
+    cfg_rst_n = 1'b1;
+    cfg_access_end = $realtime;
+  endtask
+
+  task automatic test_mode_cfg_reset();
+    reg_expect(4'd0, ID_VALUE, "in test_mode");
+
+    // reset in the cycle after a read is raised, then a read at the release edge
+    @(negedge cfg_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = 4'd0;
+    cfg_tick(1);
+    test_mode_cfg_pulse(1);
+    reg_expect(4'd1, 32'h1, "first access after a one-cycle configuration reset");
+
+    // reset while reg_ack is high, then a write at the release edge
+    @(negedge cfg_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = 4'd0;
+    while (reg_ack !== 1'b1)
+      @(negedge cfg_clk);
+    test_mode_cfg_pulse(3);
+    reg_write_word(4'd2, 32'h3);
+    reg_expect(4'd2, 32'h0, "after the write");
+    reg_expect(4'd0, ID_VALUE, "after the configuration resets");
+  endtask
+
+  task automatic run_test_mode();
+    start();
+    fill(0, 1);
+    fill(1, 2);
+    tick();
+    pool_group(0);
+    pool_group(1);
+    enter_test_mode();
+    test_mode_copy();
+    test_mode_cfg_reset();
+    test_mode_core_reset(6);
+    test_mode_core_reset(1);
+    test_mode_copy();
   endtask
 
   // Watchdog
@@ -1541,6 +1751,7 @@ module rtu_top_tb;
       "cfg_reset": run_cfg_reset();
       "registers": run_registers();
       "random": run_random();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

@@ -20,12 +20,16 @@ MATRIX_LSB = 198
 HIT_BIT = 206
 DISTANCE_LSB = 207
 MUST_HIT_BIT = 219
+MATRIX_HIGH_LSB = 220
 PRESENT_BIT = 255
 
 # Record array bases of the pair files
 POOL_BASE = 0
 ARITH_BASE = 4096
 TWINS_BASE = 6144
+CORNERS_BASE = 8192
+RECORDS = 16384
+MATRICES = 1024
 
 POOL_MATRICES = 16
 SEQUENCE_CYCLES = 160
@@ -156,7 +160,8 @@ def record(pair, matrix_id, matrices, index, must_hit=False):
     if must_hit and hit != 1:
         raise SystemExit(f"directed pair {index} misses in the model")
     word = model.pack_pair(tagged)
-    word |= matrix_id << MATRIX_LSB
+    word |= (matrix_id & 0xFF) << MATRIX_LSB
+    word |= (matrix_id >> 8) << MATRIX_HIGH_LSB
     word |= hit << HIT_BIT
     word |= distance << DISTANCE_LSB
     word |= int(must_hit) << MUST_HIT_BIT
@@ -281,6 +286,555 @@ def arith_pairs(rng, matrices, names):
     return pairs
 
 
+# Corner cases of the lane arithmetic, searched with the model
+
+PLANE_LOW = -2048
+PLANE_HIGH = 2047 + 4095
+NARROW_EDGE = 1 << 20
+DIAGONAL_ENTRIES = (1, 3, 37, 64, 100, 127, -1, -64, -91, -128)
+DIVIDER_ROTATION = (127, 1, 0, 0, 127, 1, 1, 0, 127)
+DIVIDER_MANTISSAS = (2048, 2049, 2050, 2730, 2731, 2732, 3071, 3072, 3073, 4094, 4095)
+SCALE_TARGETS = (0, 1, 2, 2047, 4094, 4095, 4096, 4097, 1 << 13, 1 << 16, 1 << 20, 1 << 25, 1 << 30)
+
+
+def corner_matrices(rng):
+    """Diagonal matrices at every exponent, without and with an error bound, random ones at high
+    exponents, and rows of one large and one unit entry for the divider mantissas."""
+    diagonal = {False: [], True: []}
+    for exponent in range(64):
+        for with_error in (False, True):
+            entries = [rng.choice(DIAGONAL_ENTRIES) for _ in range(3)]
+            error = rng.choice([1, 128, 3000, 16384, 65535]) if with_error else 0
+            diagonal[with_error].append(model.Matrix((entries[0], 0, 0, 0, entries[1], 0, 0, 0, entries[2]),
+                                                     exponent, error))
+    mixed = [model.Matrix(tuple(rng.randint(-128, 127) for _ in range(9)), rng.randint(28, 63),
+                          rng.choice([0, 40, 700, 5000, 65535])) for _ in range(16)]
+    divider = [model.Matrix(DIVIDER_ROTATION, exponent, error) for exponent in (33, 41) for error in (0, 200)]
+    return diagonal, mixed, divider
+
+
+def with_planes(pair, axis, low, high):
+    """The pair with plane sums low and high on one axis, or None when no anchor gives both."""
+    anchor = max(-2048, max(low, high) - 4095)
+    if anchor > min(2047, low, high):
+        return None
+    anchors, lows, highs = list(pair.anchor), list(pair.box_lo), list(pair.box_hi)
+    anchors[axis], lows[axis], highs[axis] = anchor, low - anchor, high - anchor
+    return model.Pair(pair.origin, pair.origin_exp, pair.direction, tuple(anchors), pair.node_exp,
+                      tuple(lows), tuple(highs))
+
+
+def axis_values(trace, axis):
+    """The unclamped slab values of a normal axis, or None."""
+    if trace["state"][axis] != "normal":
+        return None
+    return trace["axes"][trace["state"][:axis].count("normal")]
+
+
+def heading(trace, axis):
+    """+1 when the planes ahead of the origin have larger sums, -1 when smaller, 0 for a zero interval."""
+    if trace["GL"][axis] > 0:
+        return 1
+    if trace["GH"][axis] < 0:
+        return -1
+    return 0
+
+
+def place(pair, axis, sense, near_plane, far_plane):
+    low, high = (near_plane, far_plane) if sense >= 0 else (far_plane, near_plane)
+    return with_planes(pair, axis, low, high)
+
+
+def pass_through(pair, matrix, axis, rng):
+    """Planes that the ray crosses behind its origin and far ahead, or around the origin for a zero
+    interval, so that the axis limits nothing."""
+    trace = model.lane_trace(pair, matrix)
+    low, high = trace["CL"][axis], trace["CH"][axis]
+    margin = rng.randint(1, 40)
+    sense = heading(trace, axis)
+    if sense > 0:
+        near_plane = (high >> 4) - margin
+        return place(pair, axis, sense, near_plane, min(PLANE_HIGH, near_plane + 4095))
+    if sense < 0:
+        near_plane = -((-low) >> 4) + margin
+        return place(pair, axis, sense, near_plane, max(PLANE_LOW, near_plane - 4095))
+    return with_planes(pair, axis, (low >> 4) - margin, -((-high) >> 4) + margin)
+
+
+def first_reaching(evaluate, low, high, target):
+    """Smallest t in [low, high] with evaluate(t) >= target, for a nondecreasing evaluate, else None."""
+    if evaluate(high) < target:
+        return None
+    while low < high:
+        middle = (low + high) // 2
+        if evaluate(middle) >= target:
+            high = middle
+        else:
+            low = middle + 1
+    return low
+
+
+def tune_plane(pair, matrix, axis, bound, target):
+    """The settings of one axis's near or far plane on both sides of the point where its unclamped
+    distance reaches target. The other plane follows at the widest box."""
+    trace = model.lane_trace(pair, matrix)
+    sense = heading(trace, axis)
+    if sense == 0:
+        return []
+
+    def build(step):
+        plane = sense * step
+        if bound == "near":
+            return place(pair, axis, sense, plane, clamp(plane + sense * 4095, PLANE_LOW, PLANE_HIGH))
+        return place(pair, axis, sense, clamp(plane - sense * 4095, PLANE_LOW, PLANE_HIGH), plane)
+
+    def evaluate(step):
+        return axis_values(model.lane_trace(build(step), matrix), axis)[bound]
+
+    steps = sorted((sense * PLANE_LOW, sense * PLANE_HIGH))
+    reached = first_reaching(evaluate, steps[0], steps[1], target)
+    if reached is None:
+        return []
+    # no setting lies below the lowest one
+    return [candidate for candidate in (build(reached - 1), build(reached)) if candidate is not None]
+
+
+def not_forced(pair, matrix):
+    return not model.lane_trace(pair, matrix)["forced"]
+
+
+def log_magnitude(rng, limit):
+    return clamp(int(2 ** rng.uniform(0, math.log2(limit + 1))), 1, limit)
+
+
+def corner_base(rng, matrix, axis, quiet=(), shift_range=(-6, 6), magnitude=None):
+    """A pair with a nonzero direction on axis, zero direction components on the quiet axes, an
+    origin that fits, and planes that limit nothing."""
+    shift = rng.randint(*shift_range)
+    node_exp = rng.randint(0, 50)
+    origin_exp = clamp(node_exp + shift - 4, 0, 63)
+    shift = origin_exp - node_exp + 4
+    gain = max(1e-9, max(abs(entry) for entry in matrix.rotation) * 3 * 2.0 ** (matrix.exponent - 39))
+    reach = clamp(int(1500 * 16 / (gain * 2.0 ** shift)), 0, 2047)
+    reach = min(reach, (1 << 17) >> max(shift, 0))
+    origin = tuple(rng.randint(-reach, reach) for _ in range(3))
+    direction = []
+    for component in range(3):
+        if component in quiet:
+            direction.append(0)
+        elif component == axis and magnitude is not None:
+            direction.append(rng.choice([-1, 1]) * magnitude)
+        else:
+            direction.append(rng.choice([-1, 1]) * log_magnitude(rng, 127))
+    pair = model.Pair(origin, origin_exp, tuple(direction), (0, 0, 0), node_exp, (0, 0, 0), (4095, 4095, 4095))
+    for other in range(3):
+        pair = pass_through(pair, matrix, other, rng) if pair is not None else None
+    return pair
+
+
+def entry_pairs(pair, matrix, axis, limit):
+    """Pairs whose near distance on axis lies just at or below limit and just above it."""
+    return tune_plane(pair, matrix, axis, "near", limit + 1)
+
+
+def scale_cases(rng, pools, axis):
+    """Near and far distances that reach the clamps and the saturation bits, at shift positions
+    (matrix exponent plus direction exponent less 8) spread over every byte of the scale shifter."""
+    cases = []
+    diagonal = pools["diagonal"][False] + pools["diagonal"][True]
+    for bound in ("near", "far"):
+        for target in SCALE_TARGETS:
+            for position_group in range(-1, 6):
+                for _ in range(40):
+                    # a matrix exponent that puts the shift position in the group, guessed from the
+                    # direction magnitude without its error bound
+                    magnitude = log_magnitude(rng, 127)
+                    position = rng.randint(-8, -1) if position_group < 0 else 8 * position_group + rng.randint(0, 7)
+                    choices = []
+                    for matrix in diagonal:
+                        length = (abs(matrix.row(axis)[axis]) * magnitude).bit_length()
+                        if matrix.exponent + length - 20 == position:
+                            choices.append(matrix)
+                    if not choices:
+                        continue
+                    matrix = rng.choice(choices)
+                    entry_axis = (axis + rng.randint(1, 2)) % 3
+                    quiet = [other for other in range(3) if other != axis and (bound == "near" or other != entry_axis)]
+                    base = corner_base(rng, matrix, axis, quiet, magnitude=magnitude)
+                    if base is None or not not_forced(base, matrix):
+                        continue
+                    tuned = tune_plane(base, matrix, axis, bound, target)
+                    if len(tuned) != 2:
+                        continue
+                    if bound == "near":
+                        cases.extend((pair, matrix) for pair in tuned)
+                        break
+                    for pair in tuned:
+                        trace = model.lane_trace(pair, matrix)
+                        far = clamp(axis_values(trace, axis)["far"], 0, 4095)
+                        if trace["state"][entry_axis] == "normal":
+                            cases.extend((case, matrix) for case in entry_pairs(pair, matrix, entry_axis, far))
+                        else:
+                            cases.append((pair, matrix))
+                    break
+    return cases
+
+
+def behind_cases(rng, pools, axis):
+    """Boxes behind the origin whose far distance rounds to 0 or -1, with entry 0 and entry 1 or more."""
+    cases = []
+    choices = [matrix for matrix in pools["diagonal"][True] + pools["diagonal"][False] + pools["mixed"]
+               if matrix.exponent >= 24]
+    found = 0
+    for _ in range(3000):
+        if found == 24:
+            break
+        matrix = rng.choice(choices)
+        entry_axis = (axis + rng.randint(1, 2)) % 3
+        quiet = [] if matrix in pools["mixed"] else [other for other in range(3) if other not in (axis, entry_axis)]
+        base = corner_base(rng, matrix, axis, quiet)
+        if base is None or not not_forced(base, matrix):
+            continue
+        tuned = tune_plane(base, matrix, axis, "far", 0)
+        if len(tuned) != 2:
+            continue
+        traces = [model.lane_trace(pair, matrix) for pair in tuned]
+        values = [axis_values(trace, axis) for trace in traces]
+        if values[1]["nF"] >= 0 or values[0]["far"] != -1:
+            continue
+        found += 1
+        for pair, trace in zip(tuned, traces):
+            cases.append((pair, matrix))
+            if trace["state"][entry_axis] == "normal":
+                cases.extend((case, matrix) for case in entry_pairs(pair, matrix, entry_axis, 0)[1:])
+    return cases
+
+
+def behind_axis(pair, matrix, axis, gap, depth):
+    """Planes wholly behind the origin on axis, so that the pair misses unless it is forced."""
+    trace = model.lane_trace(pair, matrix)
+    sense = heading(trace, axis)
+    if sense == 0:
+        return None
+    origin = trace["CL"][axis] if sense > 0 else trace["CH"][axis]
+    far_plane = (origin >> 4) - gap if sense > 0 else -((-origin) >> 4) + gap
+    if not PLANE_LOW <= far_plane <= PLANE_HIGH:
+        return None
+    return place(pair, axis, sense, clamp(far_plane - sense * depth, PLANE_LOW, PLANE_HIGH), far_plane)
+
+
+def block(pair, matrix, axis, rng):
+    """The pair with a box on axis that makes it miss whatever the other axes give: behind the
+    origin far enough that its far distance is -1 or less, or, for a diagonal matrix without
+    error bound, off the origin with a zero direction (an empty slab). None when neither works."""
+    depth = rng.randint(0, 400)
+    for gap in (2, 16, 128, 1024, 4000):
+        candidate = behind_axis(pair, matrix, axis, gap, depth)
+        if candidate is None:
+            continue
+        values = axis_values(model.lane_trace(candidate, matrix), axis)
+        if values is not None and values["far"] <= -1:
+            return candidate
+    diagonal = all(matrix.rotation[k] == 0 for k in (1, 2, 3, 5, 6, 7))
+    if not diagonal or matrix.error != 0:
+        return None
+    direction = list(pair.direction)
+    direction[axis] = 0
+    still = model.Pair(pair.origin, pair.origin_exp, tuple(direction), pair.anchor, pair.node_exp, pair.box_lo,
+                       pair.box_hi)
+    trace = model.lane_trace(still, matrix)
+    low = -((-trace["CH"][axis]) >> 4) + rng.randint(1, 100)
+    candidate = with_planes(still, axis, low, low + rng.randint(0, 400))
+    if candidate is None or "empty" not in model.lane_trace(candidate, matrix)["state"]:
+        return None
+    return candidate
+
+
+def misses_unforced(pair, matrix, bound, axis, rng):
+    """The pair, or a blocked copy, that misses unless it is forced. With the direction heading
+    away from the out-of-range bound, the far distance of axis comes from the other bound only,
+    and a far distance of -1 or less makes a miss whatever the out-of-range bound holds."""
+    trace = model.lane_trace(pair, matrix)
+    values = axis_values(trace, axis)
+    if values is not None and heading(trace, axis) == (1 if bound == "high" else -1) and values["far"] <= -1:
+        return pair
+    return block(pair, matrix, (axis + rng.randint(1, 2)) % 3, rng)
+
+
+def overflow_states(trace):
+    """Which narrowed bounds leave the 21-bit range, as (bound, axis) pairs."""
+    states = set()
+    for axis in range(3):
+        if not -NARROW_EDGE <= trace["CL"][axis] < NARROW_EDGE:
+            states.add(("low", axis))
+        if not -NARROW_EDGE <= trace["CH"][axis] < NARROW_EDGE:
+            states.add(("high", axis))
+    return states
+
+
+def single_row(axis, exponent, error, sign):
+    """One full row on axis and small diagonal entries elsewhere, so that only this axis's narrowed
+    origin can reach the edge at low matrix exponents."""
+    rotation = [0] * 9
+    for column in range(3):
+        rotation[3 * axis + column] = 127 if sign > 0 else -128
+    for other in range(3):
+        if other != axis:
+            rotation[4 * other] = 16
+    return model.Matrix(tuple(rotation), exponent, error)
+
+
+def narrow_cases(rng, pools, axis):
+    """Narrowed origin bounds on both sides of -2^20 and 2^20, and beyond them by factors up to 256,
+    with only that bound out of range. Where it can, another axis's box is behind the origin, so the
+    pair misses unless the overflow forces it."""
+    cases = []
+    for exponent in range(32, 64):
+        for bound in ("high", "low"):
+            for factor in (1, 2, 16, 256):
+                for _ in range(40):
+                    kind = rng.random()
+                    if kind < 0.4:
+                        matrix = pools["diagonal"][rng.random() < 0.5][exponent]
+                    elif kind < 0.6:
+                        matrix = model.Matrix(DIVIDER_ROTATION, exponent, rng.choice([0, 200, 3000]))
+                    else:
+                        matrix = single_row(axis, exponent, rng.choice([0, 3000, 12000]), rng.choice([-1, 1]))
+                    base = corner_base(rng, matrix, axis, shift_range=(-8, 6))
+                    if base is None:
+                        continue
+                    direction = list(base.direction)
+                    away = 1 if bound == "high" else -1
+                    direction[axis] = away * abs(direction[axis]) * (1 if matrix.row(axis)[axis] >= 0 else -1)
+                    base = model.Pair(base.origin, base.origin_exp, tuple(direction), base.anchor, base.node_exp,
+                                      base.box_lo, base.box_hi)
+
+                    # move one origin component, or all of them, until the bound passes the edge
+                    row = matrix.row(axis)
+                    together = rng.random() < 0.5
+                    components = [0, 1, 2] if together else [rng.choice([axis, axis, rng.randint(0, 2)])]
+                    signs = [1 if row[component] >= 0 else -1 for component in components]
+                    if bound == "low":
+                        signs = [-sign for sign in signs]
+                    key = "CH" if bound == "high" else "CL"
+                    target = factor * NARROW_EDGE + (1 if bound == "low" and factor == 1 else 0)
+
+                    def at(step):
+                        origin = list(base.origin)
+                        for component, sign in zip(components, signs):
+                            origin[component] = clamp(sign * step, -2048, 2047)
+                        return model.Pair(tuple(origin), base.origin_exp, base.direction, base.anchor,
+                                          base.node_exp, base.box_lo, base.box_hi)
+
+                    def evaluate(step):
+                        value = model.lane_trace(at(step), matrix)[key][axis]
+                        return value if bound == "high" else -value
+
+                    reached = first_reaching(evaluate, 0, 2048, target)
+                    if not reached:
+                        continue
+                    pairs = [at(reached - 1), at(reached)]
+                    states = [overflow_states(model.lane_trace(pair, matrix)) for pair in pairs]
+                    if states[1] != {(bound, axis)} or (factor == 1 and states[0]):
+                        continue
+
+                    # both miss unless forced, blocked alike where a block is needed
+                    state = rng.getstate()
+                    visible = []
+                    for pair in pairs:
+                        rng.setstate(state)
+                        visible.append(misses_unforced(pair, matrix, bound, axis, rng))
+                    if None in visible or any(model.lane_trace(pair, matrix)["ovf1"] for pair in visible):
+                        continue
+                    pairs = visible
+                    cases.extend((pair, matrix) for pair in (pairs if factor == 1 else pairs[1:]))
+                    break
+    return cases
+
+
+def narrow_band_cases(rng, axis):
+    """One narrowed bound out of range by just the group of four bits above the kept window: the
+    window keeps bits from 59 - em up, so the fine step f = (59 - em) mod 4 leaves 4 - f bits of
+    the group below, and the bound is 2^(4-f) (or -1 - 2^(4-f)) times 2^20 plus a fraction. The
+    inexact origin component on the axis widens only this axis's interval."""
+    cases = []
+    for exponent in range(36, 60):
+        band = 1 << (4 - (59 - exponent) % 4)
+        for bound in ("high", "low"):
+            found = 0
+            for _ in range(800):
+                if found == 2:
+                    break
+                entries = [rng.choice(DIAGONAL_ENTRIES) for _ in range(3)]
+                entries[axis] = rng.choice([rng.choice(DIAGONAL_ENTRIES), rng.randint(-128, 127) or 1])
+                error = rng.choice([0, 0, rng.randint(1, 400), 1 << rng.randint(0, 15), rng.randint(1, 65535)])
+                matrix = model.Matrix((entries[0], 0, 0, 0, entries[1], 0, 0, 0, entries[2]), exponent, error)
+                shift = rng.randint(-8, 6)
+                node_exp = rng.randint(10, 50)
+                # small other components keep the direction's error bound below the axis's own part
+                spread = rng.choice([3, 127])
+                direction = [rng.choice([-1, 1]) * log_magnitude(rng, spread) for _ in range(3)]
+                direction[axis] = log_magnitude(rng, 127)
+                sign = 1 if entries[axis] > 0 else -1
+                direction[axis] = abs(direction[axis]) * (sign if bound == "high" else -sign)
+                if bound == "low":
+                    sign = -sign
+
+                def at(step):
+                    origin = [0, 0, 0]
+                    origin[axis] = clamp(sign * step, -2048, 2047)
+                    return model.Pair(tuple(origin), node_exp + shift - 4, tuple(direction), (0, 0, 0), node_exp,
+                                      (0, 0, 0), (4095, 4095, 4095))
+
+                def evaluate(step):
+                    trace = model.lane_trace(at(step), matrix)
+                    return trace["CH"][axis] if bound == "high" else -trace["CL"][axis]
+
+                target = band * NARROW_EDGE if bound == "high" else (band + 1) * NARROW_EDGE - NARROW_EDGE + 1
+                reached = first_reaching(evaluate, 0, 2048, target)
+                if not reached:
+                    continue
+                pair = at(reached)
+                trace = model.lane_trace(pair, matrix)
+                value = trace["CH"][axis] if bound == "high" else trace["CL"][axis]
+                if (value >> 20) != (band if bound == "high" else -1 - band) or trace["ovf1"]:
+                    continue
+                if overflow_states(trace) != {(bound, axis)}:
+                    continue
+                visible = misses_unforced(pair, matrix, bound, axis, rng)
+                if visible is None or overflow_states(model.lane_trace(visible, matrix)) != {(bound, axis)}:
+                    continue
+                cases.append((visible, matrix))
+                found += 1
+    return cases
+
+
+def align_cases(rng, pools, axis):
+    """Aligned origin components at both ends of the 18-bit range, and shifts far past it. Half of the
+    pairs have a box behind the origin on another axis, so that they miss unless forced."""
+    cases = []
+    matrix = pools["diagonal"][False][28]
+    for shift in range(6, 13):
+        limit = (1 << 17) >> shift
+        for mantissa in (limit - 1, limit, -limit, -limit - 1):
+            if not -2048 <= mantissa <= 2047:
+                continue
+            overflow = not -(1 << 17) <= mantissa << shift < (1 << 17)
+            for blocked in (False, True):
+                for _ in range(40):
+                    node_exp = rng.randint(0, 50)
+                    origin = [rng.randint(-limit + 1, limit - 2) for _ in range(3)]
+                    origin[axis] = mantissa
+                    direction = tuple(rng.choice([-1, 1]) * log_magnitude(rng, 127) for _ in range(3))
+                    pair = model.Pair(tuple(origin), node_exp + shift - 4, direction, (0, 0, 0), node_exp,
+                                      (0, 0, 0), (4095, 4095, 4095))
+                    for other in range(3):
+                        pair = pass_through(pair, matrix, other, rng) if pair is not None else None
+                    if pair is not None and blocked:
+                        pair = block(pair, matrix, (axis + rng.randint(1, 2)) % 3, rng)
+                    if pair is None:
+                        continue
+                    trace = model.lane_trace(pair, matrix)
+                    if trace["ovf2"] or trace["ovf1"] != overflow:
+                        continue
+                    cases.append((pair, matrix))
+                    break
+
+    # shifts far past the range, with zero and nonzero components
+    for shift in (13, 20, 40, 67):
+        for mantissa in (0, 1, -1):
+            origin = [0, 0, 0]
+            origin[axis] = mantissa
+            node_exp = 0 if shift > 63 else rng.randint(0, 67 - shift)
+            pair = model.Pair(tuple(origin), node_exp + shift - 4, (rng.randint(1, 127), -rng.randint(1, 127), 5),
+                              (0, 0, 0), node_exp, (0, 0, 0), (4095, 4095, 4095))
+            pair = block(pair, matrix, (axis + 1) % 3, rng)
+            if pair is not None:
+                cases.append((pair, matrix))
+    return cases
+
+
+def divider_direction(rng, matrix, axis, which, mantissa):
+    """A direction whose axis magnitude normalizes up (or down) to mantissa. The axis's row has 127
+    on the axis and 1 on the next component, which is searched around the exact solution."""
+    following = (axis + 1) % 3
+    for _ in range(100):
+        direction = [rng.choice([-1, 1]) * log_magnitude(rng, 127) for _ in range(3)]
+        sign = rng.choice([-1, 1])
+        wanted = sign * (mantissa << 1 >> rng.randint(0, 3))
+        direction[axis] = clamp(round(wanted / 127), -128, 127)
+        centre = wanted - 127 * direction[axis]
+        for value in range(max(-128, centre - 40), min(127, centre + 40) + 1):
+            direction[following] = value
+            pair = model.Pair((0, 0, 0), 0, tuple(direction), (0, 0, 0), 0, (0, 0, 0), (0, 0, 0))
+            trace = model.lane_trace(pair, matrix)
+            low, high = trace["GL"][axis], trace["GH"][axis]
+            if low > 0:
+                magnitudes = (low, high)
+            elif high < 0:
+                magnitudes = (-high, -low)
+            else:
+                continue
+            if which == "up":
+                found = model.normalize_up(magnitudes[1])[0]
+            else:
+                found = model.normalize_down(magnitudes[0])[0]
+            if found == mantissa:
+                return tuple(direction)
+    return None
+
+
+def divider_cases(rng, pools, axis):
+    """Reciprocals of the listed mantissas and of random ones, seen through a near distance (rounded
+    down reciprocal) or a far distance (rounded up reciprocal) high in the 12-bit range."""
+    cases = []
+    mantissas = list(DIVIDER_MANTISSAS) + [rng.randint(2048, 4095) for _ in range(6)]
+    for mantissa in mantissas:
+        for which in ("up", "down"):
+            for _ in range(20):
+                matrix = rng.choice(pools["divider"])
+                direction = divider_direction(rng, matrix, axis, which, mantissa)
+                if direction is None:
+                    continue
+                base = corner_base(rng, matrix, axis)
+                if base is None:
+                    continue
+                base = model.Pair(base.origin, base.origin_exp, direction, base.anchor, base.node_exp,
+                                  base.box_lo, base.box_hi)
+                for other in range(3):
+                    base = pass_through(base, matrix, other, rng) if base is not None else None
+                if base is None or not not_forced(base, matrix):
+                    continue
+                target = rng.randint(1500, 4000)
+                if which == "up":
+                    tuned = tune_plane(base, matrix, axis, "near", target)
+                    if len(tuned) != 2:
+                        continue
+                    cases.extend((pair, matrix) for pair in tuned)
+                    break
+                tuned = tune_plane(base, matrix, axis, "far", target)
+                if len(tuned) != 2:
+                    continue
+                entry_axis = (axis + 1) % 3
+                for pair in tuned:
+                    far = clamp(axis_values(model.lane_trace(pair, matrix), axis)["far"], 0, 4095)
+                    cases.extend((case, matrix) for case in entry_pairs(pair, matrix, entry_axis, far))
+                break
+    return cases
+
+
+def corner_pairs(rng):
+    """Every corner class on every axis, with the matrices they use."""
+    diagonal, mixed, divider = corner_matrices(rng)
+    pools = {"diagonal": diagonal, "mixed": mixed, "divider": divider}
+    cases = []
+    for axis in range(3):
+        for build in (scale_cases, behind_cases, narrow_cases, align_cases, divider_cases):
+            cases.extend(build(rng, pools, axis))
+        cases.extend(narrow_band_cases(rng, axis))
+    return cases
+
+
 # Cycle sequence through the reference model's sequencing
 
 def sequence_file(rng, words, pool):
@@ -342,9 +896,23 @@ def sequence_file(rng, words, pool):
 def main():
     rng = random.Random(SEED)
     matrices, names = build_matrices(rng)
+    matrix_words = [matrix_word(rng, matrix) for matrix in matrices]
+
+    # Corner matrices follow the others. They and the corner cases draw from a random stream of
+    # their own, so that the other files stay as they were.
+    corner_rng = random.Random(SEED + 2)
+    corners = corner_pairs(corner_rng)
+    corner_ids = {}
+    for _, matrix in corners:
+        key = (matrix.rotation, matrix.exponent, matrix.error)
+        if key not in corner_ids:
+            corner_ids[key] = len(matrices)
+            matrices.append(matrix)
+            matrix_words.append(matrix_word(corner_rng, matrix))
+    if len(matrices) > MATRICES:
+        raise SystemExit(f"{len(matrices)} matrices, the bench holds {MATRICES}")
     with open(OUT / "matrices.hex", "w") as stream:
         stream.write(header("one matrix cache word a matrix id, reserved bits random"))
-        matrix_words = [matrix_word(rng, matrix) for matrix in matrices]
         for word in matrix_words:
             stream.write(f"{word:032x}\n")
 
@@ -392,6 +960,21 @@ def main():
                 words.append(word)
     write_records("twins.hex", f"{TWIN_SETS} sets of 16 rays, each under {TWIN_MATRICES} matrices in turn", words)
     print(f"twins.hex: {len(words)} pairs")
+
+    # corner cases, sorted by matrix id
+    cases = sorted(((pair, corner_ids[(matrix.rotation, matrix.exponent, matrix.error)]) for pair, matrix in corners),
+                   key=lambda case: case[1])
+    if len(cases) > RECORDS - CORNERS_BASE:
+        raise SystemExit(f"{len(cases)} corner cases, room for {RECORDS - CORNERS_BASE}")
+    words = []
+    hits = 0
+    for pair, matrix_id in cases:
+        word, hit = record(pair, matrix_id, matrices, CORNERS_BASE + len(words))
+        words.append(word)
+        hits += hit
+    write_records("corners.hex", "corner cases of the lane arithmetic found with the model, sorted by matrix id",
+                  words)
+    print(f"corners.hex: {len(words)} pairs, {hits} hits, {len(matrices)} matrices in all")
 
     lines = sequence_file(random.Random(SEED + 1), matrix_words, pool)
     with open(OUT / "sequence.hex", "w") as stream:
