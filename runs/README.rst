@@ -31,9 +31,12 @@ F01    lock, design, bench (top)            11 of 11 runs pass; 16 lanes, 15.75 
 F02    mutants (top)                        24 of 30 caught (bar 26), 18 of 20 in control (bar    f8b6b8a
                                             14); `F02`_
 F03    coverage (top)                       100% of 361 lines and of 133 branches                 f8b6b8a
+F04    bench, mutants (top)                 12 of 12 runs pass; 28 of 30 caught, 20 of 20 in      829dabf
+                                            control; `F04`_
 =====  ===================================  ====================================================  =========
 
 .. _R01: R01_first_synthesis.rst
 .. _R03: R03_tile_placement.rst
 .. _R07: R07_top_placement.rst
 .. _F02: F02_mutants.rst
+.. _F04: F04_mutants.rst

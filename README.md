@@ -38,13 +38,14 @@ Figures name the run in [runs/](runs/README.rst) and the commit they come from.
 | routing layers | tile M1-M6, top M1-M7, M8-M9 power | set in the flow, held by the floorplan check | R07 e960b51 |
 | static IR drop | 0.5% tile, 1.5% top | not yet analysed | |
 | RTL coverage | 90% of lines and branches | 100% and 100% | F03 f8b6b8a |
-| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20 | F02 f8b6b8a |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | F04 829dabf |
 | sign-off | SIGNOFF PASS at both levels | not run on a layout yet | |
 
 ## Status
 
 Closed: the specification and review table, the bit-exact reference model and its tests
-against exact arithmetic, the RTL of both levels, the top-level testbench (all runs pass),
+against exact arithmetic, the RTL of both levels, the top-level testbench (all 12 runs pass,
+28 of 30 mutants caught),
 constraints by mode, the sign-off configurations, synthesis and placement of both levels
 with timing met at SS, and the lane count.
 
@@ -52,7 +53,6 @@ Open, each also listed in `signoff/pending`:
 
 * the fanout of 24 matrix registers, which needs clones placed by load;
 * the top's utilization, which the R0 SRAM holds near 32% (see runs/R07);
-* the mutant bar, two short of 26 of 30;
 * clock trees, routing, GDS, views of the routed tile, IR drop, and every layout check of
   the sign-off command;
 * the project's own checks that need a routed design: flat timing across the hierarchy,
