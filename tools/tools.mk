@@ -18,6 +18,12 @@ LAYOUT_COMMAND = $(LAYOUT) -threads $(2) -no_splash -exit -log $(3) $(1) > /dev/
 # simulation: $(1) file list, $(2) top, $(3) seed
 SIMULATE_COMMAND = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 
+# simulation options: $(1) the most threads a run may take
+SIMULATE_THREADS = --threads $(1) --build-threads $(1)
+
+# gate-level simulation with the kit's cell models, at zero delay
+SIMULATE_NETLIST = -nospecify
+
 comma := ,
 space := $(subst ,, )
 
