@@ -1,0 +1,53 @@
+# Project checks by simulation: the top's RTL from an all-X start, and a
+# scan flush of each placed netlist
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON       ?= python3
+
+CHECKS        := build/checks
+CHECK_THREADS := 4
+
+.PHONY: four-state scan-flush-tile scan-flush-top
+
+# The kit's models are of the RVT cells, and the design uses LVT and SLVT:
+# renamed copies are made at run time.
+KIT_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS    := $(notdir $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*.v))
+CHECK_KIT_L   := $(patsubst %.v,$(CHECKS)/kit/%_L.v,$(KIT_MODELS))
+CHECK_KIT_SL  := $(patsubst %.v,$(CHECKS)/kit/%_SL.v,$(KIT_MODELS))
+
+$(CHECKS)/kit/%_L.v: $(KIT_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECKS)/kit/%_SL.v: $(KIT_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# four-state simulation of the RTL, with the shortest reset and a long one
+FOUR_STATE := $(CHECKS)/four_state
+
+four-state: $(CHECK_KIT_L)
+	$(PYTHON) scripts/four_state_check.py --out $(FOUR_STATE) \
+	  --run short=+reset_edges=1 --run long=+reset_edges=40 \
+	  --simulate "$(call SIMULATE_COMMAND,$(FOUR_STATE)/files.f,four_state_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS))" \
+	  tb/four_state_tb.sv tb/models/fakeram_256x128.v $(sort $(wildcard rtl/*.sv)) $(CHECK_KIT_L)
+
+# scan flush of the placed netlists, the top with the tile's own netlist
+SCAN_TILE := $(CHECKS)/scan_tile
+SCAN_TOP  := $(CHECKS)/scan_top
+
+scan-flush-tile: build/rtu_tile/place.odb $(CHECK_KIT_L) $(CHECK_KIT_SL)
+	$(PYTHON) scripts/scan_flush.py --out $(SCAN_TILE) \
+	  --simulate "$(call SIMULATE_COMMAND,$(SCAN_TILE)/files.f,scan_flush_tile_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS)) $(SIMULATE_NETLIST)" \
+	  --netlist build/rtu_tile/rtu_tile.place.v --chains build/rtu_tile/scan_chains.tsv \
+	  tb/scan_flush_bench.sv tb/scan_flush_tile_tb.sv $(CHECK_KIT_L) $(CHECK_KIT_SL) build/rtu_tile/rtu_tile.place.v
+
+scan-flush-top: build/rtu_tile/place.odb build/rtu_top/place.odb $(CHECK_KIT_L) $(CHECK_KIT_SL)
+	$(PYTHON) scripts/scan_flush.py --out $(SCAN_TOP) \
+	  --simulate "$(call SIMULATE_COMMAND,$(SCAN_TOP)/files.f,scan_flush_top_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS)) $(SIMULATE_NETLIST)" \
+	  --netlist build/rtu_top/rtu_top.place.v --chains build/rtu_top/scan_chains.tsv \
+	  --block rtu_tile=build/rtu_tile/scan_chains.tsv --cfg-chain last \
+	  tb/scan_flush_bench.sv tb/scan_flush_top_tb.sv tb/models/fakeram_256x128.v $(CHECK_KIT_L) $(CHECK_KIT_SL) \
+	  build/rtu_tile/rtu_tile.place.v build/rtu_top/rtu_top.place.v
