@@ -30,14 +30,19 @@ space := $(subst ,, )
 # Equivalence of a placed netlist with its RTL.
 # The reference is the RTL without its scan outputs, which the RTL ties low
 # and the layout stitches, and scan_en is held at 0. The stages of synthesis
-# guide the search. The checker refuses paths through links and inputs in
+# guide the search. The checker pairs registers and refuses copies, so each
+# register copy of the layout is folded into its source first, once the
+# script has seen that both take the same clock, data and scan enable. The
+# checker refuses paths through links and inputs in
 # its own folder, so it runs in the real folder with the inputs one below.
 # $(1) job folder, $(2) top, $(3) netlist, $(4) synthesis stages, $(5) RTL files
 define EQUIVALENCE_RECIPE
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTH) ref --top $(2) $(foreach lib,$(SS_LIBS),--lib $(lib)) --remove-port scan_out \
 	  -o $(1)/in/reference.v $(5) > $(1)/reference.log 2>&1
-	$(PYTHON) scripts/drop_ports.py $(3) $(2) scan_out > $(1)/in/netlist.v
+	$(PYTHON) scripts/drop_ports.py $(3) $(2) scan_out > $(1)/in/unfolded.v
+	$(PYTHON) scripts/fold_clones.py $(1)/in/unfolded.v > $(1)/in/netlist.v
+	rm $(1)/in/unfolded.v
 	cp -r $(4) $(1)/in/stages
 	sed -e 's|@TOP@|$(2)|g' -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(patsubst %,"%",$(SS_LIBS)))|' \
 	  tools/equivalence.yaml > $(1)/job.yaml
