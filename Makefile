@@ -7,6 +7,7 @@ PYTHON       ?= python3
 OPENROAD     ?= openroad
 
 include tools/tools.mk
+include checks.mk
 
 TILE := build/rtu_tile
 TOP  := build/rtu_top
@@ -31,9 +32,9 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-LAYOUT_SCRIPTS := flow/lib.tcl flow/scan.tcl
+LAYOUT_SCRIPTS := flow/lib.tcl flow/scan.tcl flow/fanout.tcl
 
-.PHONY: all tile-synth tile-floorplan tile-place tile-balance tile-views tile-equivalence tile-image \
+.PHONY: all tile-synth tile-floorplan tile-place tile-cts tile-fanout tile-balance tile-views tile-equivalence tile-image \
         top-synth top-floorplan top-place top-image ci ci-model ci-function ci-flow ci-early ci-floorplan-check
 
 all: top-place
@@ -66,6 +67,7 @@ sums = $(foreach file,$(2),$(1)/sums/$(file).sha256) $(1)/sums/settings.sha256
 tile-synth: $(TILE)/synth/rtu_tile.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-place: $(TILE)/place.odb
+tile-cts: $(TILE)/cts.odb
 tile-views: $(TILE)/views/rtu_tile.lef
 
 $(TILE)/synth/rtu_tile.v: $(call sums,$(TILE),$(TILE_RTL) constraints/rtu_tile.sdc tools/synth.tcl)
@@ -86,6 +88,15 @@ $(TILE)/floorplan.odb: $(TILE)/synth/rtu_tile.v \
 $(TILE)/place.odb: $(TILE)/floorplan.odb \
     $(call sums,$(TILE),$(TILE_SCRIPTS) flow/stages/place.tcl constraints/rtu_tile.sdc)
 	$(TILE_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/place.tcl,$(TILE_THREADS),$(TILE)/place.log)
+
+$(TILE)/cts.odb: $(TILE)/place.odb \
+    $(call sums,$(TILE),$(TILE_SCRIPTS) flow/rtu_tile/clock.tcl flow/stages/cts.tcl constraints/rtu_tile.sdc)
+	$(TILE_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/cts.tcl,$(TILE_THREADS),$(TILE)/cts.log)
+
+# Loads of the broadcast registers, through buffers and inverters
+tile-fanout: $(TILE)/place.odb
+	$(PYTHON) scripts/fanout_check.py --def $(TILE)/place.def --lef $(CELL_LEFS) > $(TILE)/fanout.rpt; \
+	  status=$$?; tail -1 $(TILE)/fanout.rpt; exit $$status
 
 # Slowest against fastest pipeline stage of the placed tile
 tile-balance: $(TILE)/place.odb
@@ -178,4 +189,5 @@ ci-early: $(TILE)/place.odb $(TOP)/place.odb
 	signoff run signoff/rtu_tile.toml --early $(TILE)/place.def -j 8 --out $(CI_OUT)/rtu_tile.early
 	signoff run signoff/rtu_top.toml --early $(TOP)/place.def -j 8 --out $(CI_OUT)/rtu_top.early
 
-ci: ci-model ci-function ci-flow tile-balance top-place ci-early ci-floorplan-check
+ci: ci-model ci-function ci-flow tile-balance top-place ci-early ci-floorplan-check \
+    tile-fanout four-state scan-flush-tile scan-flush-top

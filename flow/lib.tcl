@@ -640,3 +640,19 @@ proc report_regions {} {
       [expr {$rows > 0 ? 100.0 * $cells / $rows : 0}]]
   }
 }
+
+# Insertion delay and skew of a clock at its registers, one line a corner,
+# with the arrivals as sign-off's helper takes them (midway between early and
+# late, in the constraints' unit)
+proc report_clock_arrivals {file clock} {
+  set out [open $file w]
+  puts $out "corner\tregisters\tmean_ps\tmin_ps\tmax_ps\tskew_ps"
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set times [dict values $pins]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $out [format "%s\t%d\t%.1f\t%.1f\t%.1f\t%.1f" $corner [llength $times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $low $high [expr {$high - $low}]]
+  }
+  close $out
+}

@@ -24,6 +24,10 @@ set place_density 0.68
 set hold_margin 10
 set slvt_limit 0.35
 
+# broadcast registers cloned after the first global placement
+set fanout_registers {r1_rotation* r[1-9]_exponent* r[1-9]_*error_bound*}
+set fanout_limit 32
+
 # scan
 set scan_exclude {}
 set scan_column 10.0

@@ -3,6 +3,7 @@
 
 source flow/lib.tcl
 source flow/scan.tcl
+source flow/fanout.tcl
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 
 read_kit $corners $macro_lefs $macro_libs
@@ -18,6 +19,13 @@ if {$buffer_ports} {
 }
 global_placement -timing_driven -density $place_density {*}$place_options
 adopt_into_regions
+
+# copies of the broadcast registers where their loads now lie, ahead of the
+# chains, which take the copies like any flop
+if {[info exists fanout_registers]} {
+  clone_broadcast_registers $fanout_registers $fanout_limit
+  adopt_into_regions
+}
 set chains [plan_scan_chains_$top $scan_column]
 stitch_scan_chains $chains
 adopt_into_regions
