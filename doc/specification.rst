@@ -288,8 +288,11 @@ instead of spreading them out, which is why the align step sits in front of R1 a
 bounds share R3 with the error products.
 
 No register on the rotation, exponent or error-bound paths drives more than 32 loads,
-counted through buffers and inverters. A matrix register bit feeds its row of multipliers.
-The exponent's shift amounts are registered once for each shifter that uses them.
+counted through buffers and inverters. A matrix register bit feeds its row of multipliers,
+and the exponent's shift amounts are registered once for each shifter that uses them.
+Synthesis recodes each 8-bit entry into radix-4 digits, which leaves some matrix bits
+with up to 49 loads, so after the first global placement the layout copies each such
+register and splits its loads by position.
 
 Test
 ====

@@ -63,12 +63,12 @@ Layout and project scripts
 ==================================  ==========================================  ===========
 check                               covers                                      runs
 ==================================  ==========================================  ===========
-stage balance                       DR-10                                       placed tile
+stage balance                       DR-10                                       CI
 floorplan and scan targets          utilization, pin sides, SRAM R0 (SR-4),     CI
                                     routing layers, chains
-fanout of the broadcast registers   32 loads at most                            not yet
+fanout of the broadcast registers   32 loads at most                            CI
 top clock tree report at SS and FF  DR-9, and the east-strip tree of SR-5       not yet
 flat timing across the hierarchy    the tile's port budgets                     not yet
-scan shift simulation               every chain flushes                         not yet
-four-state simulation               no control output unknown after reset       not yet
+scan shift simulation               every chain flushes                         CI
+four-state simulation               no control output unknown after reset       CI
 ==================================  ==========================================  ===========

@@ -19,9 +19,12 @@ R04    rtu_top    placement        \-1,701    \-393,078  0      \-        \-    
 R05    rtu_top    placement        \-540      \-143,181  0      \-        \-    4,579      28,103   88a811e, `R07`_
 R06    rtu_top    placement        \-410      \-5,607    0      \-        \-    4,550      27,939   33410fa, `R07`_
 R07    rtu_top    placement        0          0          0      \-        \-    4,544      28,023   e960b51, `R07`_
+R08    rtu_tile   placement        0          0          0      \-        \-    4,008      28,698   b8670ef, `R09`_
+R09    rtu_tile   clock tree       0          0          0      \-        \-    4,133      30,174   b8670ef, `R09`_
 =====  =========  ===============  =========  =========  =====  ========  ====  =========  =======  =========================
 
-Function runs of the sign-off command on the RTL:
+Function runs, by the sign-off command on the RTL (F01 to F04) and by the project's own
+checks (F05):
 
 =====  ===================================  ====================================================  =========
 run    checks                               result                                                commit
@@ -33,10 +36,13 @@ F02    mutants (top)                        24 of 30 caught (bar 26), 18 of 20 i
 F03    coverage (top)                       100% of 361 lines and of 133 branches                 f8b6b8a
 F04    bench, mutants (top)                 12 of 12 runs pass; 28 of 30 caught, 20 of 20 in      829dabf
                                             control; `F04`_
+F05    four-state, scan flush               four-state passes at both reset lengths; every chain  29b47d8
+                                            flushes, 2 in the tile, 34 at the top
 =====  ===================================  ====================================================  =========
 
 .. _R01: R01_first_synthesis.rst
 .. _R03: R03_tile_placement.rst
 .. _R07: R07_top_placement.rst
+.. _R09: R09_tile_clones_and_clock.rst
 .. _F02: F02_mutants.rst
 .. _F04: F04_mutants.rst

@@ -15,7 +15,8 @@ around a middle band that holds the SRAM, inside the top level `rtu_top`, target
 at R0 on its west side, tiles 8 to 15 below, made by `make top-image`.*
 
 The design is **not signed off**. Both levels are placed at full size with setup met at
-SS; clock trees, routing, GDS and the sign-off runs of the layout are still to come.
+SS, and the tile has its clock tree; routing, GDS and the sign-off runs of the layout
+are still to come.
 
 ## Targets
 
@@ -24,14 +25,14 @@ Figures name the run in [runs/](runs/README.rst) and the commit they come from.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | tile WNS 0, top WNS 0 at placement, ideal clocks | R03 88a811e, R07 e960b51 |
-| hold at SS and FF | met | met at placement at SS; FF not yet timed | R07 e960b51 |
+| hold at SS and FF | met | tile met at SS and FF after its clock tree; top met at SS at placement | R09 b8670ef, R07 e960b51 |
 | configuration clock | 5 ns, asynchronous | constrained, met at placement | R07 e960b51 |
 | latency, port to port | one value, at most 20 cycles | 12 for every pair | F01 f8b6b8a |
 | throughput | 16 pairs a cycle less fill cycles | 15.75 pairs a cycle at a fill fraction of 1/64 (1.000 of the bound) | F01 f8b6b8a |
 | lanes | 12 to 16, nearest 460,000 cells | 16 (458,537 cells at synthesis) | R01 f8b6b8a |
 | tile stage balance | at most 182 ps | 47.3 ps | R03 88a811e |
-| fanout of rotation, exponent, error-bound registers | at most 32 loads | up to 49 on 24 matrix registers | R03 88a811e |
-| SLVT share | at most 35% of cells | tile 34.7%, top 7.3% | R03, R07 |
+| fanout of rotation, exponent, error-bound registers | at most 32 loads | at most 26, after 25 copies placed by load | R08 b8670ef |
+| SLVT share | at most 35% of cells | tile 31.8%, top 7.3% | R09, R07 |
 | utilization | tile 60%, top 52% | tile 62.4%, top 32.1% | R03, R07 |
 | channels between tiles | at most 10 um | 0 (tiles abut) | R07 e960b51 |
 | outline | about 1:8 | 121.39 x 997.92 um, 1:8.2 | R07 e960b51 |
@@ -51,18 +52,20 @@ with timing met at SS, and the lane count.
 
 Open, each also listed in `signoff/pending`:
 
-* the fanout of 24 matrix registers, which needs clones placed by load;
 * the top's utilization, which the R0 SRAM holds near 32% (see runs/R07);
-* clock trees, routing, GDS, views of the routed tile, IR drop, and every layout check of
-  the sign-off command;
-* the project's own checks that need a routed design: flat timing across the hierarchy,
-  the scan shift simulation, the four-state simulation and the fanout report.
+* the top's clock trees (the balanced west tree and the east-strip tree), routing, GDS,
+  views of the routed tile, IR drop, and every layout check of the sign-off command;
+* flat timing across the hierarchy, which needs routed levels.
+
+The four-state check after reset and the scan flush of every chain pass on the placed
+netlists (F05), and the fanout report passes on the placed tile (R08).
 
 ## Use
 
     make ci            # what CI runs: model tests, bench, coverage and mutants,
                        # tile and top through placement, equivalence, early sign-off,
-                       # floorplan checks
+                       # floorplan, fanout, four-state and scan flush checks
+                       # (about 30 minutes, 17 of them mutants)
     make top-place     # synthesis and placement of the tile and the top, in build/
     make top-image     # pictures of the placed top
 
