@@ -65,7 +65,7 @@ netlists (F05), and the fanout report passes on the placed tile (R08).
     make ci            # what CI runs: model tests, bench, coverage and mutants,
                        # tile and top through placement, equivalence, early sign-off,
                        # floorplan, fanout, four-state and scan flush checks
-                       # (about 30 minutes, 17 of them mutants)
+                       # (17 minutes on 15 cores at commit b8670ef, 8 of them mutants)
     make top-place     # synthesis and placement of the tile and the top, in build/
     make top-image     # pictures of the placed top
 
