@@ -34,7 +34,7 @@ SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 LAYOUT_SCRIPTS := flow/lib.tcl flow/scan.tcl flow/fanout.tcl
 
-.PHONY: all tile-synth tile-floorplan tile-place tile-cts tile-fanout tile-balance tile-views tile-equivalence tile-image \
+.PHONY: all tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-fanout tile-balance tile-views tile-equivalence tile-image \
         top-synth top-floorplan top-place top-image ci ci-model ci-function ci-flow ci-early ci-floorplan-check
 
 all: top-place
@@ -68,6 +68,9 @@ tile-synth: $(TILE)/synth/rtu_tile.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-place: $(TILE)/place.odb
 tile-cts: $(TILE)/cts.odb
+tile-grt: $(TILE)/grt.odb
+tile-route: $(TILE)/route.odb
+tile-final: $(TILE)/final.gds
 tile-views: $(TILE)/views/rtu_tile.lef
 
 $(TILE)/synth/rtu_tile.v: $(call sums,$(TILE),$(TILE_RTL) constraints/rtu_tile.sdc tools/synth.tcl)
@@ -92,6 +95,19 @@ $(TILE)/place.odb: $(TILE)/floorplan.odb \
 $(TILE)/cts.odb: $(TILE)/place.odb \
     $(call sums,$(TILE),$(TILE_SCRIPTS) flow/rtu_tile/clock.tcl flow/stages/cts.tcl constraints/rtu_tile.sdc)
 	$(TILE_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/cts.tcl,$(TILE_THREADS),$(TILE)/cts.log)
+
+$(TILE)/grt.odb: $(TILE)/cts.odb \
+    $(call sums,$(TILE),$(TILE_SCRIPTS) flow/stages/grt.tcl constraints/rtu_tile.sdc)
+	$(TILE_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/grt.tcl,$(TILE_THREADS),$(TILE)/grt.log)
+
+$(TILE)/route.odb: $(TILE)/grt.odb \
+    $(call sums,$(TILE),$(TILE_SCRIPTS) flow/stages/route.tcl constraints/rtu_tile.sdc)
+	$(TILE_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/route.tcl,$(TILE_THREADS),$(TILE)/route.log)
+
+# DEF, netlist, SPEF, constraints and GDS of the routed tile
+$(TILE)/final.gds: $(TILE)/route.odb \
+    $(call sums,$(TILE),$(TILE_SCRIPTS) flow/stages/final.tcl constraints/rtu_tile.sdc)
+	$(TILE_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/final.tcl,$(TILE_THREADS),$(TILE)/final.log)
 
 # Loads of the broadcast registers, through buffers and inverters
 tile-fanout: $(TILE)/place.odb

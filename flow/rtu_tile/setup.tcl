@@ -44,3 +44,19 @@ set stage_registers {
   8 r8_*
   9 {out_hit* out_distance* out_tag*}
 }
+
+# routing: the platform's capacity cut on every signal layer
+set route_adjustment 0.25
+# Fillers of both threshold flavours, since a gap between SLVT cells needs
+# an SLVT filler to keep the implant continuous.
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# GDS: the cells' layouts only
+set blocks {}
+set block_gds {}
+set gds_allow_empty {^$}

@@ -38,3 +38,20 @@ set place_options {-keep_resize_below_overflow 0}
 set place_density 0.60
 set hold_margin 10
 set slvt_limit 0.35
+
+# routing: the platform's capacity cut on every signal layer
+set route_adjustment 0.25
+# Fillers of both threshold flavours, since a gap between SLVT cells needs
+# an SLVT filler to keep the implant continuous.
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# GDS: the tile's own layout goes in whole; the platform's SRAM has an
+# abstract and no layout
+set blocks {rtu_tile}
+set block_gds [list $tile_views/rtu_tile.gds]
+set gds_allow_empty {^fakeram_256x128$}

@@ -1,0 +1,31 @@
+# Final stage: the routed design's extraction, timing at each corner on it,
+# and the hand-off files: DEF, netlist, SPEF, the constraints as read, and
+# GDS with the cells' layouts (and the blocks' own, at the top)
+
+source flow/lib.tcl
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+
+read_kit $corners $macro_lefs $macro_libs
+read_stage route
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_timing_setup
+
+# The kit's extraction rules hold one corner, so one SPEF serves both.
+extract_parasitics -ext_model_file [kit_path rcx_patterns.rules]
+write_spef [build_path final.spef]
+foreach corner $corners {
+  read_spef -corner [string tolower $corner] [build_path final.spef]
+}
+report_placed_design [build_path final.rpt]
+write_verilog -remove_cells [list $tap_cell FILLER* DECAP*] [build_path $top.final.v]
+write_sdc [build_path $top.final.sdc]
+
+write_db [build_path final.odb]
+write_def [build_path final.def]
+
+set cell_gds [list [kit_path gds/asap7sc7p5t_28_L_220121a.gds] [kit_path gds/asap7sc7p5t_28_SL_220121a.gds]]
+write_gds -tech [kit_path KLayout/asap7.lyt] -cells [concat $cell_gds $block_gds] \
+  -allow_empty $gds_allow_empty {*}[expr {[llength $blocks] ? [list -blocks $blocks] : {}}] \
+  [build_path final.gds]

@@ -1,0 +1,41 @@
+# Global route stage: routes on the gcell grid, then repair of slew, load,
+# setup at the slow corner and hold at the fast one on the routed estimates,
+# with the routes of the cells that moved brought up to date
+
+source flow/lib.tcl
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+
+read_kit $corners $macro_lefs $macro_libs
+read_stage cts
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_timing_setup
+set_signoff_aim
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# A route that ends with overflow stops the stage, with the congestion
+# report left for the picture.
+global_route -congestion_report_file [build_path congestion.rpt]
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+limit_slvt $slvt_limit
+repair_timing -setup -skip_vt_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file [build_path congestion_repair.rpt]
+
+# reports
+estimate_parasitics -global_routing
+report_placed_design [build_path grt.rpt]
+write_stage grt
+
+# checks
+check_placement -verbose
+check_supplies
+check_unconstrained [build_path unconstrained_grt.rpt]
