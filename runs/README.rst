@@ -21,6 +21,8 @@ R06    rtu_top    placement        \-410      \-5,607    0      \-        \-    
 R07    rtu_top    placement        0          0          0      \-        \-    4,544      28,023   e960b51, `R07`_
 R08    rtu_tile   placement        0          0          0      \-        \-    4,008      28,698   b8670ef, `R09`_
 R09    rtu_tile   clock tree       0          0          0      \-        \-    4,133      30,174   b8670ef, `R09`_
+R10    rtu_tile   global route     0          0          0      none      \-    4,276      31,657   (see record),
+                                                                                            `R10`_
 =====  =========  ===============  =========  =========  =====  ========  ====  =========  =======  =========================
 
 Function runs, by the sign-off command on the RTL (F01 to F04) and by the project's own
@@ -44,5 +46,6 @@ F05    four-state, scan flush               four-state passes at both reset leng
 .. _R03: R03_tile_placement.rst
 .. _R07: R07_top_placement.rst
 .. _R09: R09_tile_clones_and_clock.rst
+.. _R10: R10_tile_global_route.rst
 .. _F02: F02_mutants.rst
 .. _F04: F04_mutants.rst

@@ -54,7 +54,10 @@ Open, each also listed in `signoff/pending`:
 
 * the top's utilization, which the R0 SRAM holds near 32% (see runs/R07);
 * the top's clock trees (the balanced west tree and the east-strip tree), routing, GDS,
-  views of the routed tile, IR drop, and every layout check of the sign-off command;
+  views of the routed tile, IR drop, and every layout check of the sign-off command.
+  The tile has reached global route with setup and hold met and no overflow (runs/R10,
+  before commit 8214cf6); its detailed route, final stage and GDS (`make tile-final`)
+  have not yet run to their end;
 * flat timing across the hierarchy, which needs routed levels.
 
 The four-state check after reset and the scan flush of every chain pass on the placed
@@ -68,6 +71,8 @@ netlists (F05), and the fanout report passes on the placed tile (R08).
                        # (17 minutes on 15 cores at commit b8670ef, 8 of them mutants)
     make top-place     # synthesis and placement of the tile and the top, in build/
     make top-image     # pictures of the placed top
+    make tile-final    # the tile routed, with its DEF, netlist, SPEF and GDS (not yet
+                       # run to its end)
 
 `build/` can be a link to a folder elsewhere; every result is rebuilt from the committed
 files, and a stage is redone when the content of one of its inputs changes.
