@@ -8,6 +8,7 @@ OPENROAD     ?= openroad
 
 include tools/tools.mk
 include checks.mk
+include perf.mk
 
 TILE := build/rtu_tile
 TOP  := build/rtu_top
@@ -35,9 +36,11 @@ SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 LAYOUT_SCRIPTS := flow/lib.tcl flow/scan.tcl flow/fanout.tcl
 
 .PHONY: all tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-fanout tile-balance tile-views tile-equivalence tile-image \
-        top-synth top-floorplan top-place top-image ci ci-model ci-function ci-flow ci-early ci-floorplan-check
+        top-synth top-floorplan top-place top-cts top-grt top-route top-final top-image ci ci-model ci-function ci-flow ci-early ci-floorplan-check
 
-all: top-place
+.DEFAULT_GOAL := all
+
+all: top-final
 
 # A stage is redone when the content of one of its inputs changes. Each input
 # has a sum under the level's folder that is rewritten only when the sum
@@ -119,13 +122,17 @@ tile-balance: $(TILE)/place.odb
 	$(PYTHON) scripts/stage_balance.py $(TILE)/stages.tsv > $(TILE)/stage_balance.rpt; \
 	  status=$$?; cat $(TILE)/stage_balance.rpt; exit $$status
 
-# One session a corner, from the constraints without their drivers
-$(TILE)/views/rtu_tile.lef: $(TILE)/place.odb $(call sums,$(TILE),$(TILE_SCRIPTS) flow/stages/views.tcl)
+# One session a corner, from the routed tile's wires and the constraints
+# without their drivers, and the tile's own GDS beside them
+TILE_VIEW_FILES := $(addprefix $(TILE)/views/rtu_tile,.lef _ss.lib _ff.lib _tt.lib .gds)
+
+$(TILE)/views/rtu_tile.lef: $(TILE)/final.gds $(call sums,$(TILE),$(TILE_SCRIPTS) flow/stages/views.tcl)
 	@mkdir -p $(@D)
 	for corner in SS FF TT; do \
 	  $(TILE_LAYOUT_ENV) FLOW_CORNER=$$corner SDC_FOR_VIEWS=1 \
 	    $(call LAYOUT_COMMAND,flow/stages/views.tcl,$(TILE_THREADS),$(TILE)/views_$$corner.log) || exit 1; \
 	done
+	cp $(TILE)/final.gds $(TILE)/views/rtu_tile.gds
 
 tile-equivalence: $(TILE)/place.odb
 	$(call EQUIVALENCE_RECIPE,$(TILE)/equivalence,rtu_tile,$(TILE)/rtu_tile.place.v,$(TILE)/synth/stages,$(TILE_RTL))
@@ -141,10 +148,20 @@ $(TILE)/place.png: $(TILE)/place.odb flow/image.tcl
 top-synth: $(TOP)/synth/rtu_top.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-grt: $(TOP)/grt.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.gds
 
 TILE_VIEWS := $(TILE)/views/rtu_tile.lef
 
-$(TOP)/synth/rtu_top.v: $(TILE_VIEWS) $(call sums,$(TOP),$(TOP_RTL) constraints/rtu_top.sdc tools/synth.tcl)
+# The top's stages follow the content of the tile's views, which are made
+# first.
+$(TOP)/sums/$(TILE)/views/%.sha256: $(TILE_VIEWS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(TILE)/views/$* | cmp -s - $@ || sha256sum $(TILE)/views/$* > $@
+
+$(TOP)/synth/rtu_top.v: $(call sums,$(TOP),$(TOP_RTL) $(TILE_VIEW_FILES) constraints/rtu_top.sdc tools/synth.tcl)
 	@mkdir -p $(@D)
 	SYNTH_TOP=rtu_top SYNTH_OUT=$(@D) SYNTH_SDC=constraints/rtu_top.sdc SYNTH_SDC_DIR=$(SDC_HELPERS) \
 	SYNTH_RTL="$(TOP_RTL)" SYNTH_MACRO_LIBS="$(SRAM_LIB) $(TILE)/views/rtu_tile_ss.lib" \
@@ -153,7 +170,7 @@ $(TOP)/synth/rtu_top.v: $(TILE_VIEWS) $(call sums,$(TOP),$(TOP_RTL) constraints/
 
 TOP_LAYOUT_ENV = FLOW_LEVEL=rtu_top FLOW_BUILD=$(TOP) FLOW_NETLIST=$(TOP)/synth/rtu_top.v \
   FLOW_SDC=constraints/rtu_top.sdc FLOW_TILE_VIEWS=$(TILE)/views PLATFORM_DIR=$(PLATFORM_DIR)
-TOP_SCRIPTS = $(LAYOUT_SCRIPTS) flow/rtu_top/setup.tcl
+TOP_SCRIPTS = $(LAYOUT_SCRIPTS) flow/rtu_top/setup.tcl $(TILE_VIEW_FILES)
 
 $(TOP)/floorplan.odb: $(TOP)/synth/rtu_top.v \
     $(call sums,$(TOP),$(TOP_SCRIPTS) flow/rtu_top/floorplan.tcl flow/stages/floorplan.tcl constraints/rtu_top.sdc)
@@ -162,6 +179,22 @@ $(TOP)/floorplan.odb: $(TOP)/synth/rtu_top.v \
 $(TOP)/place.odb: $(TOP)/floorplan.odb \
     $(call sums,$(TOP),$(TOP_SCRIPTS) flow/stages/place.tcl constraints/rtu_top.sdc)
 	$(TOP_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/place.tcl,$(TOP_THREADS),$(TOP)/place.log)
+
+$(TOP)/cts.odb: $(TOP)/place.odb \
+    $(call sums,$(TOP),$(TOP_SCRIPTS) flow/rtu_top/clock.tcl flow/stages/cts.tcl constraints/rtu_top.sdc)
+	$(TOP_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/cts.tcl,$(TOP_THREADS),$(TOP)/cts.log)
+
+$(TOP)/grt.odb: $(TOP)/cts.odb \
+    $(call sums,$(TOP),$(TOP_SCRIPTS) flow/stages/grt.tcl constraints/rtu_top.sdc)
+	$(TOP_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/grt.tcl,$(TOP_THREADS),$(TOP)/grt.log)
+
+$(TOP)/route.odb: $(TOP)/grt.odb \
+    $(call sums,$(TOP),$(TOP_SCRIPTS) flow/stages/route.tcl constraints/rtu_top.sdc)
+	$(TOP_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/route.tcl,$(TOP_THREADS),$(TOP)/route.log)
+
+$(TOP)/final.gds: $(TOP)/route.odb \
+    $(call sums,$(TOP),$(TOP_SCRIPTS) flow/stages/final.tcl constraints/rtu_top.sdc)
+	$(TOP_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/final.tcl,$(TOP_THREADS),$(TOP)/final.log)
 
 top-image: $(TOP)/place.png $(TOP)/place_band.png
 
@@ -207,3 +240,85 @@ ci-early: $(TILE)/place.odb $(TOP)/place.odb
 
 ci: ci-model ci-function ci-flow tile-balance top-place ci-early ci-floorplan-check \
     tile-fanout four-state scan-flush-tile scan-flush-top
+
+# Pictures of the routed levels
+tile-final-image: $(TILE)/final.png
+top-final-image: $(TOP)/final.png
+
+$(TILE)/final.png: $(TILE)/final.gds flow/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TILE)/final.def FLOW_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_MACRO_LEFS="" $(OPENROAD) -no_splash -exit flow/image.tcl > $(TILE)/image_final.log 2>&1
+
+$(TOP)/final.png: $(TOP)/final.gds flow/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP)/final.def FLOW_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_MACRO_LEFS="$(SRAM_LEF) $(TILE_VIEWS)" $(OPENROAD) -no_splash -exit flow/image.tcl > $(TOP)/image_final.log 2>&1
+
+# The top's own views, for the chip: one session a corner, as for the tile
+top-views: $(TOP)/views/rtu_top.lef
+
+$(TOP)/views/rtu_top.lef: $(TOP)/final.gds $(call sums,$(TOP),$(TOP_SCRIPTS) flow/stages/views.tcl)
+	@mkdir -p $(@D)
+	for corner in SS FF TT; do \
+	  $(TOP_LAYOUT_ENV) FLOW_CORNER=$$corner SDC_FOR_VIEWS=1 \
+	    $(call LAYOUT_COMMAND,flow/stages/views.tcl,$(TOP_THREADS),$(TOP)/views_$$corner.log) || exit 1; \
+	done
+
+# Hand-off: each level's GDS, abstract, timing views, netlist, parasitics and
+# constraints as read by the final stage, in one folder a level
+HANDOFF := build/handoff
+
+handoff: tile-views top-views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rtu_tile $(HANDOFF)/rtu_top
+	for level in rtu_tile rtu_top; do \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
+	  cp build/$$level/$$level.final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp build/$$level/$$level.final.sdc $(HANDOFF)/$$level/$$level.sdc || exit 1; \
+	done
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+
+# Sign-off: every level from its sources to GDS, the whole sign-off run of
+# each, tile first, then the project's own checks on the routed design. All
+# of them run, and the target fails if any of them failed.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS := 8
+PROJECT_CHECKS := routed-fanout routed-balance routed-slvt routed-floorplan-check four-state \
+  scan-flush-tile scan-flush-top flat-timing perf-check
+
+signoff: tile-views top-final tile-final-image top-final-image
+	@failed=""; \
+	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rtu_tile || failed="$$failed signoff:rtu_tile"; \
+	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rtu_top || failed="$$failed signoff:rtu_top"; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every sign-off run and project check passed"
+
+# Fanout of the broadcast registers, stage balance and SLVT share of the
+# routed levels
+routed-fanout: $(TILE)/final.gds
+	$(PYTHON) scripts/fanout_check.py --def $(TILE)/final.def --lef $(CELL_LEFS) > $(TILE)/fanout_final.rpt; \
+	  status=$$?; tail -1 $(TILE)/fanout_final.rpt; exit $$status
+
+routed-balance: $(TILE)/final.gds
+	$(PYTHON) scripts/stage_balance.py $(TILE)/stages_final.tsv > $(TILE)/stage_balance_final.rpt; \
+	  status=$$?; cat $(TILE)/stage_balance_final.rpt; exit $$status
+
+routed-slvt: $(TILE)/final.gds $(TOP)/final.gds
+	$(PYTHON) scripts/vt_share.py $(TILE)/final.def $(TOP)/final.def
+
+# The routed levels against the floorplan and scan targets
+routed-floorplan-check: $(TILE)/final.gds $(TOP)/final.gds
+	$(PYTHON) scripts/floorplan_check.py --level rtu_tile --def $(TILE)/final.def \
+	  --settings flow/rtu_tile/setup.tcl --report $(TILE)/floorplan.rpt --lef $(CELL_LEFS) \
+	  > $(TILE)/floorplan_final.rpt; status=$$?; tail -1 $(TILE)/floorplan_final.rpt; \
+	$(PYTHON) scripts/floorplan_check.py --level rtu_top --def $(TOP)/final.def \
+	  --settings flow/rtu_top/setup.tcl --report $(TOP)/floorplan.rpt \
+	  --lef $(CELL_LEFS) $(SRAM_LEF) $(TILE_VIEWS) > $(TOP)/floorplan_final.rpt; \
+	  top_status=$$?; tail -1 $(TOP)/floorplan_final.rpt; \
+	  exit $$(( status > top_status ? status : top_status ))
+
+.PHONY: tile-final-image top-final-image top-views handoff signoff routed-floorplan-check routed-fanout \
+  routed-balance routed-slvt

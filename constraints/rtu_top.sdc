@@ -52,7 +52,11 @@ if {$constraint_mode eq "func"} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# SDC_FOR_VIEWS = 1 leaves the drivers out while the top's Liberty views are written, because the view would
+# otherwise count the clock port's driver into every arc.
+if {!([info exists ::SDC_FOR_VIEWS] && $::SDC_FOR_VIEWS) && !([info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS))} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # No max fanout is set. The specification's fanout limit counts loads through buffers on the broadcast registers,

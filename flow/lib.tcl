@@ -60,12 +60,12 @@ proc write_stage {name} {
   write_def [build_path $name.def]
 }
 
-# Area of the standard cells, taps included, in um2
+# Area of the standard cells, taps included and fillers aside, in um2
 proc standard_cell_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
+    if {![$master isBlock] && ![is_filler [$master getName]]} {
       set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] \
                               * [ord::dbu_to_microns [$master getHeight]]}]
     }
@@ -133,13 +133,39 @@ proc port_bits {pattern} {
   return [lsort -dictionary $names]
 }
 
-# LVT and SLVT cells, taps aside
+# Fillers and decaps, which count in neither cells nor utilization
+# Nets on the given pins, as pairs of instance and pin patterns
+proc nets_at_pins {patterns} {
+  set names {}
+  foreach {inst_pattern pin_pattern} $patterns {
+    foreach inst [insts_matching [list $inst_pattern]] {
+      foreach iterm [$inst getITerms] {
+        if {[string match $pin_pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+          dict set names [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  if {[dict size $names] == 0} {
+    error "no net on the pins $patterns"
+  }
+  puts "nets: [dict size $names] on the pins $patterns"
+  return [get_nets [dict keys $names]]
+}
+
+proc is_filler {master} {
+  return [regexp {^(FILLER|DECAP)} $master]
+}
+
+# LVT and SLVT cells, taps and fillers aside
 proc vt_counts {} {
   set lvt 0
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match *_ASAP7_75t_SL $name]} {
+    if {[is_filler $name]} {
+      continue
+    } elseif {[string match *_ASAP7_75t_SL $name]} {
       incr slvt
     } elseif {[string match *_ASAP7_75t_L $name] && ![string match TAPCELL* $name]} {
       incr lvt
@@ -157,8 +183,25 @@ proc check_unconstrained {report} {
   set out [open $report w]
   puts -nonewline $out $messages
   close $out
-  if {[regexp {There (is|are) (\d+) unconstrained endpoint} $messages -> - count]} {
-    error "$count unconstrained endpoints, see $report"
+  if {![regexp {There (is|are) (\d+) unconstrained endpoint} $messages -> - count]} {
+    return
+  }
+
+  # An input that the design leaves unread (reg_wdata above bit 1) is listed
+  # as its own endpoint once the tree is built. It ends no path, so it is
+  # counted apart and does not stop the flow.
+  set ends [lrange [split [string trim $messages] \n] 1 end]
+  set unread 0
+  foreach name $ends {
+    set port [get_ports -quiet [string trim $name]]
+    if {$port ne {} && [sta::port_direction $port] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+      incr unread
+    }
+  }
+  puts "check: $unread of $count unconstrained ends are unread inputs"
+  if {$count > $unread} {
+    error "[expr {$count - $unread}] unconstrained endpoints, see $report"
   }
 }
 
@@ -655,4 +698,52 @@ proc report_clock_arrivals {file clock} {
       [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $low $high [expr {$high - $low}]]
   }
   close $out
+}
+
+# Take the given layers out of an abstract's obstructions, once no signal
+# wire of the block lies on them: their supply pins stay as pins, and the
+# level above may route between them.
+proc open_abstract_layers {lef layers} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [lsearch -exact $layers [$layer getName]] >= 0} {
+        error "net [$net getName] has wire on [$layer getName], which the abstract leaves open"
+      }
+    }
+  }
+
+  set file [open $lef]
+  set lines [split [read $file] \n]
+  close $file
+  set kept {}
+  set in_obs 0
+  set dropping 0
+  set dropped 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && [lindex $words 0] eq "END"} {
+      set in_obs 0
+      set dropping 0
+    } elseif {$in_obs && [lindex $words 0] eq "LAYER"} {
+      set dropping [expr {[lsearch -exact $layers [lindex $words 1]] >= 0}]
+      incr dropped $dropping
+    }
+    if {!$dropping} {
+      lappend kept $line
+    }
+  }
+  if {$dropped != [llength $layers]} {
+    error "$lef: $dropped of the layers $layers found among the obstructions"
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $kept \n]
+  close $file
 }

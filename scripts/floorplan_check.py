@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Hold a placed level and its layout settings to the floorplan and scan
-targets: utilization, keep-outs, pin sides, macro orientation, scan chains
-and routing layers. Exits 1 on any miss and 2 when an input can't be read."""
+"""Hold a placed or routed level and its layout settings to the floorplan
+and scan targets: utilization, keep-outs, pin sides, macro orientation, scan
+chains and routing layers. Exits 1 on any miss and 2 when an input can't be
+read."""
 import argparse
 import collections
 import re
@@ -16,8 +17,18 @@ TOP_LANE_PORTS = {
     "res_valid": 1, "res_hit": 1, "res_distance": 12, "res_tag": 18,
 }
 ROW_HEIGHT = 0.27
+
+# Outline height over width. The tile's figure is from the Archerfish-RTU
+# architecture, "Floorplan" (near 112 by 55 um), and the top's from the
+# Archerfish-RTU specification, "Floorplan" (a tall rectangle of about 1:8).
+# Neither document gives a tolerance, and the outline joins the limits only
+# at RTL freeze, so the ratio is reported without a bound.
+ASPECT_TARGETS = {"rtu_tile": 0.5, "rtu_top": 8.0}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 PASS_CELLS = re.compile(r"^(BUF|HB|INV)")
+
+# Filler and decap masters, left out of the cell area as in the layout flow
+FILLER_CELLS = re.compile(r"^(FILLER|DECAP)")
 
 
 class InputError(Exception):
@@ -84,7 +95,7 @@ class Def:
             x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups())
             self.rows.append((x / self.dbu, y / self.dbu, (x + count_x * step_x) / self.dbu,
                               y / self.dbu + ROW_HEIGHT))
-        for item in self.section(text, "COMPONENTS"):
+        for item in self.section(text, "COMPONENTS", required=True):
             words = item.split()
             place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", item)
             self.components[unescape(words[0])] = {
@@ -94,7 +105,7 @@ class Def:
                 "y": int(place.group(3)) / self.dbu if place else None,
                 "orient": place.group(4) if place else None,
             }
-        for item in self.section(text, "PINS"):
+        for item in self.section(text, "PINS", required=True):
             name = unescape(item.split()[0])
             if re.search(r"\+ USE (POWER|GROUND)", item):
                 continue
@@ -105,9 +116,12 @@ class Def:
                 "x": int(place.group(2)) / self.dbu if place else None,
                 "y": int(place.group(3)) / self.dbu if place else None,
             }
-        for item in self.section(text, "NETS"):
-            name = unescape(item.split()[0])
-            self.nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)]
+        for item in self.section(text, "NETS", required=True):
+            name, connections = self.connections(item)
+            if name in self.nets:
+                raise InputError("net %s given twice" % name)
+            self.nets[name] = connections
+        self.check_nets()
         for item in self.section(text, "BLOCKAGES"):
             if "PLACEMENT" in item:
                 for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item):
@@ -117,11 +131,39 @@ class Def:
             self.regions[unescape(item.split()[0])] = [tuple(int(v) / self.dbu for v in box) for box in boxes]
 
     @staticmethod
-    def section(text, name):
-        match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
+    def section(text, name, required=False):
+        match = re.search(r"^%s (\d+) ;(.*?)^END %s$" % (name, name), text, re.M | re.S)
         if not match:
+            if required or re.search(r"^%s \d+ ;" % name, text, re.M):
+                raise InputError("no complete %s section" % name)
             return []
-        return [item.strip() for item in re.split(r"^\s*- ", match.group(1), flags=re.M) if item.strip()]
+        items = [item.strip() for item in re.split(r"^\s*- ", match.group(2), flags=re.M) if item.strip()]
+        if len(items) != int(match.group(1)):
+            raise InputError("%s holds %d items, its header %s" % (name, len(items), match.group(1)))
+        cut = [item.split()[0] for item in items if not item.endswith(";")]
+        if cut:
+            raise InputError("%s: %d items without their closing semicolon %s" % (name, len(cut), cut[:3]))
+        return items
+
+    @staticmethod
+    def connections(item):
+        # Read only the pairs ahead of the first +, because the routed wiring
+        # after it holds coordinate pairs that look like connections.
+        words = re.split(r"\s\+\s|;", item, maxsplit=1)[0].split()
+        name, rest = unescape(words[0]), words[1:]
+        if len(rest) % 4 or any(rest[i] != "(" or rest[i + 3] != ")" for i in range(0, len(rest), 4)):
+            raise InputError("net %s: unparsed connections %s" % (name, " ".join(rest[:12])))
+        return name, [(unescape(rest[i + 1]), rest[i + 2]) for i in range(0, len(rest), 4)]
+
+    def check_nets(self):
+        owner = {}
+        for net, connections in self.nets.items():
+            for connection in connections:
+                if connection[0] != "PIN" and connection[0] not in self.components:
+                    raise InputError("net %s: no component %s" % (net, connection[0]))
+                if connection in owner and owner[connection] != net:
+                    raise InputError("%s %s on nets %s and %s" % (connection + (owner[connection], net)))
+                owner[connection] = net
 
     def core(self):
         if not self.rows:
@@ -149,6 +191,13 @@ class Check:
         print("%-4s %s: %s" % ("ok" if condition else "MISS", item, detail))
         if not condition:
             self.misses.append(item)
+
+    def note(self, item, detail):
+        print("%-4s %s: %s" % ("note", item, detail))
+
+
+def is_filler(component):
+    return bool(FILLER_CELLS.match(component["master"]))
 
 
 def area(lef, master):
@@ -189,8 +238,11 @@ def check_utilization(check, design, lef, settings, floorplan):
     core = design.core()
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     blocks = [c for c in design.components.values() if lef.kind.get(c["master"], "").startswith("BLOCK")]
-    cells = [c for c in design.components.values() if not lef.kind.get(c["master"], "").startswith("BLOCK")]
+    cells = [c for c in design.components.values()
+             if not lef.kind.get(c["master"], "").startswith("BLOCK") and not is_filler(c)]
     cell_area = sum(area(lef, c["master"]) for c in cells)
+    fillers = sum(1 for c in design.components.values() if is_filler(c))
+    aside = ", %d fillers and decaps aside" % fillers if fillers else ""
     target = 100.0 * float(settings["utilization"])
     if check.level == "rtu_tile":
         placed = 100.0 * cell_area / core_area
@@ -198,7 +250,7 @@ def check_utilization(check, design, lef, settings, floorplan):
         check.expect(abs(planned - target) <= 2.0, "utilization/floorplan",
                      "%.1f%% at the floorplan against %.0f%%" % (planned, target))
         check.expect(placed <= target + 10.0, "utilization/placed",
-                     "%.1f%% placed, at most %.0f%%" % (placed, target + 10.0))
+                     "%.1f%% placed%s, at most %.0f%%" % (placed, aside, target + 10.0))
         width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
         check.expect(1.6 <= width / height <= 2.4, "outline", "%.1f x %.1f um, %.2f:1" % (width, height, width / height))
     else:
@@ -207,21 +259,39 @@ def check_utilization(check, design, lef, settings, floorplan):
         macro_area = sum(area(lef, c["master"]) for c in blocks if c["master"] != "rtu_tile")
         free = core_area - tile_area
         measured = 100.0 * (cell_area + macro_area) / free
-        print("     top utilization %.1f%% (cells %.0f um2, SRAM %.0f um2, free core %.0f um2), target %.0f%%"
-              % (measured, cell_area, macro_area, free, target))
+        print("     top utilization %.1f%% (cells %.0f um2%s, SRAM %.0f um2, free core %.0f um2), target %.0f%%"
+              % (measured, cell_area, aside, macro_area, free, target))
         check.expect(measured <= target, "utilization", "%.1f%% of the core less the tiles, at most %.0f%%"
                      % (measured, target))
         width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
         check.expect(6.0 <= height / width <= 10.0, "outline", "%.1f x %.1f um, 1:%.1f" % (width, height, height / width))
 
 
+def proportion(ratio):
+    return "1:%.2f" % ratio if ratio >= 1.0 else "%.2f:1" % (1.0 / ratio)
+
+
+def check_aspect(check, design, settings):
+    width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
+    if width <= 0 or height <= 0:
+        raise InputError("die area %s" % (design.die,))
+    target = ASPECT_TARGETS[check.level]
+    setting = " (setting aspect %s)" % settings["aspect"] if "aspect" in settings else ""
+    check.note("outline/aspect", "%.2f x %.2f um, height/width %.3f (%s) against about %s%s, "
+               "no tolerance in the documents, not bounded"
+               % (width, height, height / width, proportion(height / width), proportion(target), setting))
+
+
 def check_keepouts(check, design, lef, settings):
     core = design.core()
     outside = [name for name, c in design.components.items()
                if c["x"] is not None and not overlaps(box_of(c, lef), core)]
-    check.expect(not outside, "keepout/core", "%d cells outside the core %s" % (len(outside), outside[:3]))
+    total = len(design.components)
+    check.expect(not outside, "keepout/core", "%d of %d instances outside the core (fillers included) %s"
+                 % (len(outside), total, outside[:3]))
     unplaced = [name for name, c in design.components.items() if c["status"] == "UNPLACED"]
-    check.expect(not unplaced, "keepout/placed", "%d cells unplaced %s" % (len(unplaced), unplaced[:3]))
+    check.expect(not unplaced, "keepout/placed", "%d of %d instances unplaced (fillers included) %s"
+                 % (len(unplaced), total, unplaced[:3]))
     blocks = {name: box_of(c, lef) for name, c in design.components.items()
               if lef.kind.get(c["master"], "").startswith("BLOCK")}
     if not blocks:
@@ -236,7 +306,8 @@ def check_keepouts(check, design, lef, settings):
             margin = halo if design.components[block_name]["master"] != "rtu_tile" else 0.0
             if overlaps(box, (block[0] - margin, block[1] - margin, block[2] + margin, block[3] + margin)):
                 intruders.append((name, block_name))
-    check.expect(not intruders, "keepout/macros", "%d cells on a macro or its halo %s" % (len(intruders), intruders[:3]))
+    check.expect(not intruders, "keepout/macros", "%d cells on a macro or its halo (fillers included) %s"
+                 % (len(intruders), intruders[:3]))
     tiles = sorted((box for name, box in blocks.items() if design.components[name]["master"] == "rtu_tile"),
                    key=lambda box: box[1])
     gaps = [upper[1] - lower[3] for lower, upper in zip(tiles, tiles[1:])]
@@ -276,7 +347,7 @@ def check_pins_top(check, design, lef):
         if base in TOP_LANE_PORTS:
             lane = (bit or 0) // TOP_LANE_PORTS[base]
             expected = "west" if base.startswith("ray_") else "east"
-            beside = lane in tiles and tiles[lane][1] - 1.0 <= pin["y"] <= tiles[lane][3] + 1.0
+            beside = lane in tiles and pin["y"] is not None and tiles[lane][1] - 1.0 <= pin["y"] <= tiles[lane][3] + 1.0
             if side != expected or not beside:
                 wrong.append((name, side))
         elif base.startswith("fill_"):
@@ -476,7 +547,7 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=["rtu_tile", "rtu_top"])
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--settings", required=True, help="the level's setup.tcl")
     parser.add_argument("--report", required=True, help="the floorplan stage's report")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of every master")
@@ -495,6 +566,7 @@ def main():
                 raise InputError("%s: no setting %s" % (args.settings, key))
         print("%s: %s" % (args.level, args.def_file))
         check_utilization(check, design, lef, settings, floorplan)
+        check_aspect(check, design, settings)
         check_keepouts(check, design, lef, settings)
         if args.level == "rtu_tile":
             check_pins_tile(check, design)
@@ -503,7 +575,7 @@ def main():
         check_macros(check, design, lef)
         check_chains(check, design, lef, settings)
         check_layers(check, design, settings)
-    except (OSError, InputError, KeyError, ValueError, ZeroDivisionError) as error:
+    except (OSError, InputError, KeyError, IndexError, ValueError, ZeroDivisionError) as error:
         print("floorplan check: cannot check: %s: %s" % (type(error).__name__, error))
         return 2
     print("%s: %d misses%s" % (args.level, len(check.misses), (": " + ", ".join(check.misses)) if check.misses else ""))

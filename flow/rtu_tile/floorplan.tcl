@@ -10,8 +10,10 @@ set site_width [ord::dbu_to_microns [$site getWidth]]
 set area [expr {[scanned_cell_area [[ord::get_db_block] getInsts] $scan_exclude] / $utilization}]
 
 # An even number of rows puts VSS on both the north and south rails, so
-# abutting tiles share a rail of the same net.
-set rows [expr {2 * round(sqrt($area * $aspect) / $row_height / 2.0)}]
+# abutting tiles share a rail of the same net. Rows come in eights, so that
+# the height is also a whole number of M4 tracks (48 nm) and the pins stay
+# on the top's tracks wherever the tile stands.
+set rows [expr {8 * round(sqrt($area * $aspect) / $row_height / 8.0)}]
 set height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($area / $height / $site_width))}]
 set width [expr {$sites * $site_width}]

@@ -13,12 +13,15 @@ set tap_distance 25
 set pin_layer M4
 
 # routing and supply
-set signal_layers M2-M6
-set clock_layers M4-M6
+# M6 carries the supply pins alone, so that the top can cross the tile on
+# M6 between them and reach M7 over the tile.
+set signal_layers M2-M5
+set clock_layers M4-M5
 set supply_pin_layer M6
+set open_layers {M6}
 
 # placement
-set buffer_ports 0
+set buffer_ports 1
 set place_options {}
 set place_density 0.68
 set hold_margin 10
@@ -46,7 +49,7 @@ set stage_registers {
 }
 
 # routing: the platform's capacity cut on every signal layer
-set route_adjustment 0.25
+set route_adjustment {M2-M5 0.25}
 # Fillers of both threshold flavours, since a gap between SLVT cells needs
 # an SLVT filler to keep the implant continuous.
 set fill_cells {}

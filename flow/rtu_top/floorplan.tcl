@@ -27,12 +27,16 @@ set lane_ports [llength [get_ports -quiet ray_*]]
 set port_buffer_area [master_area BUFx2_ASAP7_75t_L]
 set west_area [expr {[scanned_cell_area [insts_matching [list {lane\[0\].u_ingress.*}]] $scan_exclude] \
                      + 2 * $port_buffer_area * $lane_ports / $lanes}]
-set west_width [snap_up [expr {$west_area / $strip_density / $tile_height}] $site_width]
+# Cells right at a tile's edge find no way into their pins past the tile's
+# obstructions, so each strip has rows ten sites short of the tile.
+set edge_halo [expr {10 * $site_width}]
+set west_width [expr {[snap_up [expr {$west_area / $strip_density / $tile_height}] $site_width] + $edge_halo}]
 set east_area [expr {[scanned_cell_area [insts_matching [list {lane\[0\].u_egress.*}]] $scan_exclude] \
                      + 32 * $port_buffer_area}]
 set east_least [expr {[master_width SDFHx1_ASAP7_75t_L] + [master_width BUFx4_ASAP7_75t_L] \
                       + [master_width $tap_cell] + 4 * $site_width}]
-set east_width [snap_up [expr {max($east_least, $east_area / $strip_density / $tile_height)}] $site_width]
+set east_width [expr {[snap_up [expr {max($east_least, $east_area / $strip_density / $tile_height)}] $site_width] \
+                     + $edge_halo}]
 set width [expr {$west_width + $tile_width + $east_width}]
 
 # The north band holds its registers, about twice their area in logic, and
@@ -40,8 +44,11 @@ set width [expr {$west_width + $tile_width + $east_width}]
 set north_pins [llength [get_ports -quiet {reg_* scan_* cfg_* test_mode}]]
 set north_area [expr {3 * [scanned_cell_area [insts_matching $north_cells] $scan_exclude] \
                       + 2 * $port_buffer_area * $north_pins}]
-set north_height [snap_up [expr {$north_area / $strip_density / $width}] [expr {2 * $row_height}]]
-set band_height [snap_up [expr {$sram_height + 2 * $macro_halo}] [expr {2 * $row_height}]]
+# Bands come in eight rows, a whole number of M4 tracks as well, so that
+# the tiles' and the SRAM's pins on M4 lie on the top's tracks.
+set track_rows [expr {8 * $row_height}]
+set north_height [snap_up [expr {$north_area / $strip_density / $width}] $track_rows]
+set band_height [snap_up [expr {$sram_height + 2 * $macro_halo}] $track_rows]
 set height [expr {$north_height + $lanes * $tile_height + $band_height}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
   -core_area [list 0 0 $width $height]
@@ -71,11 +78,11 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
     set sram_x [expr {$west_width + $hold_channel}]
-    set sram_y [expr {$band_bottom + $macro_halo}]
+    set sram_y [expr {$band_bottom + [snap_up $macro_halo 0.048]}]
     place_fixed $inst $sram_x $sram_y
   }
 }
-cut_rows -halo_width_x 0 -halo_width_y 0
+cut_rows -halo_width_x $edge_halo -halo_width_y 0
 create_blockage -region [list [expr {$sram_x - $macro_halo}] [expr {$sram_y - $macro_halo}] \
   [expr {$sram_x + $sram_width + $macro_halo}] [expr {$sram_y + $sram_height + $macro_halo}]]
 

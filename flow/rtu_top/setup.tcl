@@ -19,8 +19,10 @@ set pin_layer M4
 set north_pin_layer M5
 set macro_halo 2.0
 set hold_channel 6.0
-set strip_density 0.5
-set north_cells {u_sequencer.ram_wdata*}
+set strip_density 0.4
+# The fill gate sits by the fill pins, beside most of what it clocks, so
+# that its enable from fill_valid stays short.
+set north_cells {u_sequencer.ram_wdata* u_sequencer.u_fill_gate.*}
 
 # routing and supply
 set signal_layers M2-M7
@@ -33,14 +35,22 @@ set scan_exclude {*.first_stage*}
 set scan_column 5.0
 
 # placement
+# The matrix broadcast and the SRAM's write data each run half the column,
+# on M7 over the tiles, which they reach on M6 between the tiles' supply pins.
+set upper_nets {{lane*.u_tile} mat_* u_matrix_ram.u_ram wd_in*}
+set upper_layers M6-M7
+# Long parallel nets in the strips and over the tiles lose most of their time
+# to coupling, so setup repair may keep the tracks beside them free.
+set wide_late_nets 1
 set buffer_ports 1
 set place_options {-keep_resize_below_overflow 0}
 set place_density 0.60
 set hold_margin 10
 set slvt_limit 0.35
 
-# routing: the platform's capacity cut on every signal layer
-set route_adjustment 0.25
+# routing: capacity held back for detailed routing, by layer. The long
+# nets over the tiles and in the strips run on M4 to M7, which carry few pins.
+set route_adjustment {M2-M3 0.25 M4-M7 0.1}
 # Fillers of both threshold flavours, since a gap between SLVT cells needs
 # an SLVT filler to keep the implant continuous.
 set fill_cells {}

@@ -19,6 +19,9 @@ foreach corner $corners {
   read_spef -corner [string tolower $corner] [build_path final.spef]
 }
 report_placed_design [build_path final.rpt]
+if {[info exists stage_registers]} {
+  report_stage_paths [build_path stages_final.tsv] $stage_registers
+}
 write_verilog -remove_cells [list $tap_cell FILLER* DECAP*] [build_path $top.final.v]
 write_sdc [build_path $top.final.sdc]
 

@@ -13,12 +13,17 @@ set_propagated_clock [all_clocks]
 set_timing_setup
 set_signoff_aim
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layers adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # A route that ends with overflow stops the stage, with the congestion
 # report left for the picture.
 global_route -congestion_report_file [build_path congestion.rpt]
 
+if {[info exists wide_late_nets]} {
+  set_opt_config -wide_late_nets $wide_late_nets
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design

@@ -13,7 +13,9 @@ set_propagated_clock [all_clocks]
 set_timing_setup
 set_signoff_aim
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layers adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 set_extraction_rules_file [kit_path rcx_patterns.rules]
 
 # Fillers go in before the route, so that their supply pins are joined and

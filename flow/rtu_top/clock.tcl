@@ -1,0 +1,64 @@
+# Top clock trees: clk from the middle of the west edge to the tiles, the
+# west-strip and east-strip registers and the SRAM, and cfg_clk at the north
+# end. The tiles' clock pins are sinks whose insertion delay comes from the
+# tile's timing view, so the builder drives them early by that much.
+
+set_wire_rc -clock -layer M5
+
+# The builder would put the SRAM on the tiles' tree and clock it well ahead
+# of the registers around it, so its clock pin is taken off the net here and
+# joined to the register tree afterwards.
+set block [ord::get_db_block]
+set ram [$block findInst u_matrix_ram.u_ram]
+set ram_clock [$ram findITerm clk]
+set clock_net [$ram_clock getNet]
+$ram_clock disconnect
+
+# The strips' fences have served placement. With them in place the builder
+# finds no way from the lanes' clock gates to their registers (CTS-0900), so
+# they are removed, and cells move only locally from here on.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -max_skew 20 -max_slew 55 -no_gate_clones
+
+# The SRAM takes the clock net of the nearest tile's clock pin, so it
+# launches the matrix as early as the tiles' pins are clocked, ahead of their
+# registers by the tile's insertion delay. The SRAM's address and data come
+# from the middle band's registers, which are clocked later, so its setup
+# and hold gain from this as well.
+set pin_box [$ram_clock getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set tap_net {}
+set nearest inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rtu_tile"} {
+    continue
+  }
+  set box [[$inst findITerm clk] getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+  if {$distance < $nearest} {
+    set nearest $distance
+    set tap_net [[$inst findITerm clk] getNet]
+  }
+}
+if {$tap_net eq {}} {
+  error "no tile clock pin to take the SRAM's clock from"
+}
+$ram_clock connect $tap_net
+
+# The SRAM's clock to output grows fast with the slew at its clock pin, so
+# the pin gets a strong buffer of its own beside it.
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins u_matrix_ram.u_ram/clk] \
+  -location [list [expr {[ord::dbu_to_microns $pin_x] - 2.0}] [ord::dbu_to_microns $pin_y]] \
+  -buffer_name ram_clock -net_name ram_clock
+puts "clock: SRAM clock on [$tap_net getName], [format %.1f [ord::dbu_to_microns $nearest]] um from its pin"
