@@ -1,0 +1,18 @@
+name,figure,value
+rtu_tile,bench_cycles,2632
+rtu_tile,bench_fill_fraction,0.015625
+rtu_tile,bench_lanes,16
+rtu_tile,bench_latency_cycles,12
+rtu_tile,bench_pairs_per_cycle,15.75
+rtu_tile,cell_area_um2,4304.02
+rtu_tile,core_area_um2,6414.03
+rtu_tile,die_area_um2,6414.03
+rtu_tile,excepted_endpoints,0
+rtu_tile,exceptions,2
+rtu_tile,hold_slack_ns,0.010301
+rtu_tile,period_ns,0.909
+rtu_tile,power_mw,18.0522
+rtu_tile,setup_slack_ns,0.033126
+rtu_tile,synth_cells,27567
+rtu_tile,timed_endpoints,12302
+rtu_tile,wire_length_um,121069
