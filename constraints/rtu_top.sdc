@@ -92,8 +92,8 @@ set_output_delay {*}$config_outside -min 0 $register_outputs
 
 # Scan chains, north edge
 # The last chain holds the configuration domain and shifts on cfg_clk, every other one on clk. The tester gets a quarter
-# of the period each way. At 909 ps that quarter also keeps the chain ends, which lie along the whole column, off the
-# critical paths.
+# of the period each way. The chains pass through the tiles, whose timing views know nothing of scan_en, so sign-off's
+# functional mode times the scan pins to and from the tiles at 909 ps, and so does the layout flow.
 set scan_chains [llength [get_ports scan_in*]]
 set core_scan_inputs {}
 set core_scan_outputs {}
@@ -111,14 +111,6 @@ set_input_delay {*}$config_outside -max [expr {0.25 * $config_period}] $config_s
 set_input_delay {*}$config_outside -min 0 $config_scan_input
 set_output_delay {*}$config_outside -max [expr {0.25 * $config_period}] $config_scan_output
 set_output_delay {*}$config_outside -min 0 $config_scan_output
-
-# The scan pins reach chain ends along the whole 1 mm column. They carry data only in shift mode, which sign-off times
-# at 10 ns, so the layout flow drops their setup against the 909 ps core clock and keeps their hold. This exception
-# exists only in the flow, never in a sign-off mode.
-if {$constraint_mode eq ""} {
-    set_false_path -setup -from [get_ports scan_in*]
-    set_false_path -setup -to [get_ports scan_out*]
-}
 
 # scan_en and test_mode are changed only between test phases, with the clocks stopped or slow, so they claim no time
 # outside. Sign-off holds both by case analysis, and the layout flow times their trees against clk.
@@ -150,7 +142,9 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_c
 # The read data is held from the core's acknowledge on, and the configuration side takes it only once that
 # acknowledge has passed both synchronizer stages, at least two cfg_clk periods later. One cfg_clk period of wire and
 # logic therefore cannot reach the capture edge.
-set_max_delay -ignore_clock_latency -from [get_pins -hierarchical u_reg_file.core_rdata*/CLK] \
-    -to [get_pins -hierarchical u_reg_port.reg_rdata*/D] 5000
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+set read_data_launch [get_pins -hierarchical u_reg_file.core_rdata*/CLK]
+set read_data_capture [get_pins -hierarchical u_reg_port.reg_rdata*/D]
+set_max_delay -ignore_clock_latency -from $read_data_launch -to $read_data_capture 5000 ;# read data waits two cfg_clk stages
+# Hold is dropped both ways, since every crossing ends at a synchronizer or at data that waits for one.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk] ;# into the core, synchronized or held
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk] ;# back to the port, synchronized or held

@@ -33,9 +33,16 @@ output_pct = [0, 25]
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "lane*.u_tile/scan_in*"]
 stage = "layout"
-reason = "the layout flow swaps in scan flops and stitches the chains after placement; scan_out is tied low in the RTL"
+reason = "the layout flow swaps in scan flops and stitches the chains after placement; scan_out is tied low in the RTL, and the stitched chains feed some tiles' scan_in from the top's own flops rather than from the RTL's pin"
+
+# register port
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port writes two bits (the counter enable and clear); the interface keeps a 32-bit write bus and the upper bits are not read"
+
 
 # register port
 [[crossing]]

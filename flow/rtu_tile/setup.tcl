@@ -22,6 +22,8 @@ set open_layers {M6}
 
 # placement
 set buffer_ports 1
+set opt_options {}
+set aim_options {}
 set place_options {}
 set place_density 0.68
 set hold_margin 10

@@ -43,6 +43,13 @@ set upper_layers M6-M7
 # to coupling, so setup repair may keep the tracks beside them free.
 set wide_late_nets 1
 set buffer_ports 1
+# Hold repair on the ray and fill inputs took the port buffers' places, and
+# sign-off wants a buffer at every port.
+set opt_options {-keep_port_buffers 1}
+# At the first routed top the routing stages, reading coupling as at the
+# tile, saw setup 600 ps and hold 200 ps worse than sign-off did, and their
+# repairs doubled the cells. The top reads coupling by the tables alone.
+set aim_options {-coupling 1}
 set place_options {-keep_resize_below_overflow 0}
 set place_density 0.60
 set hold_margin 10

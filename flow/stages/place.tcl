@@ -12,6 +12,10 @@ read_constraints $::env(FLOW_SDC)
 set_timing_setup
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+if {[llength $opt_options]} {
+  set_opt_config {*}$opt_options
+}
+
 # long nets kept to the upper layers, for the estimates and the routers
 if {[info exists upper_nets]} {
   set_net_routing -layers $upper_layers [nets_at_pins $upper_nets]

@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_timing_setup
-set_signoff_aim
+set_signoff_aim {*}$aim_options
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment
