@@ -343,8 +343,9 @@ its pins are on its west edge, facing the trunk. The band is therefore as tall a
 SRAM (84 um) plus its halo, and the top's utilization is lower than a quarter-turned SRAM
 would give.
 
-Tiles route on M1 to M6 and bring their supply pins out on M6. The top routes signals on
-M1 to M7, and its grid climbs to M8 and M9 for power. The static IR drop limit of 2% per
+Tiles route their signals on M1 to M5 and bring their supply pins out on M6, which the top
+crosses between those pins to reach M7 over the tiles. The top routes signals on M1 to
+M7, and its grid climbs to M8 and M9 for power. The static IR drop limit of 2% per
 rail is shared out as 0.5% in the tile and 1.5% in the top, since the drops add. The
 top's grid is fed at bump sites, each rail's bumps on a 50 um square pitch with the rails
 offset by 25 um, each bump modelled as feed points on the M9 straps under a 20 um pad.
@@ -355,3 +356,11 @@ The tile is sized at 60% utilization from its synthesized cell area, and the top
 utilization is its own cells and the SRAM over the core area less the tile footprints,
 measured against 52%. Tiles abut or leave channels no wider than taps and the grid need,
 and never wider than 10 um.
+
+The RTL is frozen at commit 837c62f, the RTL of every routed run. A later change to it
+needs a reason from a report, a review or a failing test. At that RTL the routed top's
+outline is 125.17 by 991.44 um (124,101 um2, an aspect of 1:7.9), set by the tile
+(114.21 by 56.16 um), the two strips, the SRAM's 88 um band and the north band. That
+outline is the target on die_area_um2. At 52% utilization the top's own cells and the
+SRAM (4,491 um2 placed and 1,404 um2) would take an outline of about 113,960 um2,
+which leaves too little height for the SRAM at R0, so the utilization stays open.

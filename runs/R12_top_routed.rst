@@ -70,7 +70,7 @@ Other failing items of the run:
 * ``ir``: a static drop of 5.36% on VDD and 5.38% on VSS against 1.5%, fed over the 40
   M8 pin shapes.
 
-The layout picture of this run is ``doc/images/rtu_top_routed.png``. The verdict lines
+The picture in ``doc/images/rtu_top_routed.png`` is now that of R13. The verdict lines
 are in `reports/rtu_top_signoff.txt`_.
 
 .. _reports/rtu_top_signoff.txt: reports/rtu_top_signoff.txt

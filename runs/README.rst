@@ -3,27 +3,32 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV,
-30 ps of setup uncertainty and, until clock tree synthesis, ideal clocks. Areas are
+30 ps of setup uncertainty and, until clock tree synthesis, ideal clocks. From R11 on,
+the figures of a sign-off row are the sign-off command's (slack at SS in mode func,
+hold at the worst corner, DRC markers judged). Areas are
 standard-cell areas without the SRAM. A commit in parentheses means the run was made
 on the working tree just before that commit, whose changes it motivated.
 
-=====  =========  ===============  =========  =========  =====  ========  ====  =========  =======  =========================
-run    level      stage reached    WNS (ps)   TNS (ps)   hold   overflow  DRC   area um2   cells    commit, record
-=====  =========  ===============  =========  =========  =====  ========  ====  =========  =======  =========================
-R01    both       synthesis        \+1 / +5   0          \-     \-        \-    3,627      27,567   f8b6b8a, `R01`_
-                                                                                 (tile)     17,465
-                                                                                            (top)
-R02    rtu_tile   placement        \-72       \-         \-     \-        \-    \-         \-       (f8b6b8a), `R03`_
-R03    rtu_tile   placement        0          0          0      \-        \-    4,002      28,667   88a811e, `R03`_
-R04    rtu_top    placement        \-1,701    \-393,078  0      \-        \-    4,636      28,589   (88a811e), `R07`_
-R05    rtu_top    placement        \-540      \-143,181  0      \-        \-    4,579      28,103   88a811e, `R07`_
-R06    rtu_top    placement        \-410      \-5,607    0      \-        \-    4,550      27,939   33410fa, `R07`_
-R07    rtu_top    placement        0          0          0      \-        \-    4,544      28,023   e960b51, `R07`_
-R08    rtu_tile   placement        0          0          0      \-        \-    4,008      28,698   b8670ef, `R09`_
-R09    rtu_tile   clock tree       0          0          0      \-        \-    4,133      30,174   b8670ef, `R09`_
-R10    rtu_tile   global route     0          0          0      none      \-    4,276      31,657   (see record),
-                                                                                            `R10`_
-=====  =========  ===============  =========  =========  =====  ========  ====  =========  =======  =========================
+=====  =========  ===============  =========  =========  =====  ========  =====  =========  =======  =========================
+run    level      stage reached    WNS (ps)   TNS (ps)   hold   overflow  DRC    area um2   cells    commit, record
+=====  =========  ===============  =========  =========  =====  ========  =====  =========  =======  =========================
+R01    both       synthesis        \+1 / +5   0          \-     \-        \-     3,627      27,567   f8b6b8a, `R01`_
+                                                                                  (tile)     17,465
+                                                                                             (top)
+R02    rtu_tile   placement        \-72       \-         \-     \-        \-     \-         \-       (f8b6b8a), `R03`_
+R03    rtu_tile   placement        0          0          0      \-        \-     4,002      28,667   88a811e, `R03`_
+R04    rtu_top    placement        \-1,701    \-393,078  0      \-        \-     4,636      28,589   (88a811e), `R07`_
+R05    rtu_top    placement        \-540      \-143,181  0      \-        \-     4,579      28,103   88a811e, `R07`_
+R06    rtu_top    placement        \-410      \-5,607    0      \-        \-     4,550      27,939   33410fa, `R07`_
+R07    rtu_top    placement        0          0          0      \-        \-     4,544      28,023   e960b51, `R07`_
+R08    rtu_tile   placement        0          0          0      \-        \-     4,008      28,698   b8670ef, `R09`_
+R09    rtu_tile   clock tree       0          0          0      \-        \-     4,133      30,174   b8670ef, `R09`_
+R10    rtu_tile   global route     0          0          0      none      \-     4,276      31,657   (see record),
+                                                                                             `R10`_
+R11    rtu_tile   sign-off         +33        0          +10    none      0      4,328      32,085   b696c35, `R11`_
+R12    rtu_top    sign-off         \-987      \-28,650   \-97   none      2,633  8,043      64,840   b696c35, `R12`_
+R13    rtu_top    sign-off         \-273      \-35,010   \-24   none      2,560  6,762      53,963   b9f3427, `R13`_
+=====  =========  ===============  =========  =========  =====  ========  =====  =========  =======  =========================
 
 Function runs, by the sign-off command on the RTL (F01 to F04) and by the project's own
 checks (F05):
@@ -47,5 +52,8 @@ F05    four-state, scan flush               four-state passes at both reset leng
 .. _R07: R07_top_placement.rst
 .. _R09: R09_tile_clones_and_clock.rst
 .. _R10: R10_tile_global_route.rst
+.. _R11: R11_tile_signoff.rst
+.. _R12: R12_top_routed.rst
+.. _R13: R13_top_coupling.rst
 .. _F02: F02_mutants.rst
 .. _F04: F04_mutants.rst

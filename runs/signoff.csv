@@ -16,3 +16,23 @@ rtu_tile,setup_slack_ns,0.033126
 rtu_tile,synth_cells,27567
 rtu_tile,timed_endpoints,12302
 rtu_tile,wire_length_um,121069
+rtu_top,bench_cycles,2632
+rtu_top,bench_fill_fraction,0.015625
+rtu_top,bench_lanes,16
+rtu_top,bench_latency_cycles,12
+rtu_top,bench_pairs_per_cycle,15.75
+rtu_top,cell_area_um2,6525.83
+rtu_top,core_area_um2,124101
+rtu_top,die_area_um2,124101
+rtu_top,excepted_endpoints,1192
+rtu_top,exceptions,10
+rtu_top,hold_slack_ns,-0.024142
+rtu_top,lane_throughput,1
+rtu_top,latency_spread_cycles,0
+rtu_top,max_delays_ns,5.909
+rtu_top,period_ns,0.909
+rtu_top,power_mw,326.4
+rtu_top,setup_slack_ns,-0.272632
+rtu_top,synth_cells,17456
+rtu_top,timed_endpoints,41942
+rtu_top,wire_length_um,481620

@@ -33,9 +33,9 @@ output_pct = [0, 25]
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "lane*.u_tile/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps in scan flops and stitches the chains after placement; scan_out is tied low in the RTL, and the stitched chains feed some tiles' scan_in from the top's own flops rather than from the RTL's pin"
+reason = "the layout flow swaps in scan flops and stitches the chains after placement; scan_out is tied low in the RTL"
 
 # register port
 [[allow]]
@@ -83,6 +83,11 @@ name = "rtu_tile"
 lef = "build/rtu_tile/views/rtu_tile.lef"
 gds = "build/rtu_tile/views/rtu_tile.gds"
 lib = { slow = "build/rtu_tile/views/rtu_tile_ss.lib", typical = "build/rtu_tile/views/rtu_tile_tt.lib", fast = "build/rtu_tile/views/rtu_tile_ff.lib" }
+
+# the outline at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 124101
 
 # power from the workload run
 [power]

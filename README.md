@@ -9,59 +9,66 @@ a hierarchical ASAP7 macro: 16 identical lane tiles (`rtu_tile`) stacked north t
 around a middle band that holds the SRAM, inside the top level `rtu_top`, targeted at
 1.1 GHz.
 
-<img src="doc/images/rtu_top_placed.png" alt="placed top: 16 tiles and the SRAM in the middle band" height="400">
+<img src="doc/images/rtu_top_routed.png" alt="routed top: 16 tiles and the SRAM in the middle band" height="400"> <img src="doc/images/rtu_tile_routed.png" alt="routed tile" height="200">
 
-*The placed top of run R07 (121 x 998 um): tiles 0 to 7 above the middle band, the SRAM
-at R0 on its west side, tiles 8 to 15 below, made by `make top-image`.*
+*Left, the routed top of run R13 (125.17 x 991.44 um): tiles 0 to 7 above the middle
+band, the SRAM on its west side, tiles 8 to 15 below, the west strip's wiring on the
+left. Right, the routed tile of run R11 (114.21 x 56.16 um). Both made by
+`make tile-final-image top-final-image`.*
 
-The design is **not signed off**. Both levels are placed at full size with setup met at
-SS, and the tile has its clock tree; routing, GDS and the sign-off runs of the layout
-are still to come.
+The design is **not signed off**. The tile is routed and signs off (SIGNOFF PASS, run
+R11). The top is routed to GDS with no routing markers, and its whole sign-off run
+fails on timing, IR drop, port skew and DRC; the open list below and `signoff/pending`
+give each item.
 
 ## Targets
 
-Figures name the run in [runs/](runs/README.rst) and the commit they come from.
+Figures name the run in [runs/](runs/README.rst) and the commit they come from. Sign-off
+figures are the sign-off command's; flow figures are the layout stages' own.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | tile WNS 0, top WNS 0 at placement, ideal clocks | R03 88a811e, R07 e960b51 |
-| hold at SS and FF | met | tile met at SS and FF after its clock tree; top met at SS at placement | R09 b8670ef, R07 e960b51 |
-| configuration clock | 5 ns, asynchronous | constrained, met at placement | R07 e960b51 |
-| latency, port to port | one value, at most 20 cycles | 12 for every pair | F01 f8b6b8a |
-| throughput | 16 pairs a cycle less fill cycles | 15.75 pairs a cycle at a fill fraction of 1/64 (1.000 of the bound) | F01 f8b6b8a |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | tile: sign-off setup slack +33 ps; top: -273 ps at SS (433 ends), -29 ps at TT, met at FF | R11 b696c35, R13 b9f3427 |
+| hold at SS, TT and FF | met | tile: sign-off hold slack +10 ps; top: -24 ps at FF (192 ends) | R11 b696c35, R13 b9f3427 |
+| configuration clock | 5 ns, asynchronous | met at sign-off (R12) | R12 b696c35 |
+| latency, port to port | one value, at most 20 cycles | 12 for every pair | F01 f8b6b8a, R11 b696c35 |
+| throughput | 16 pairs a cycle less fill cycles | 15.75 pairs a cycle at a fill fraction of 1/64 (1.000 of the bound) | F01 f8b6b8a, R11 b696c35 |
 | lanes | 12 to 16, nearest 460,000 cells | 16 (458,537 cells at synthesis) | R01 f8b6b8a |
-| tile stage balance | at most 182 ps | 47.3 ps | R03 88a811e |
-| fanout of rotation, exponent, error-bound registers | at most 32 loads | at most 26, after 25 copies placed by load | R08 b8670ef |
-| SLVT share | at most 35% of cells | tile 31.8%, top 7.3% | R09, R07 |
-| utilization | tile 60%, top 52% | tile 62.4%, top 32.1% | R03, R07 |
-| channels between tiles | at most 10 um | 0 (tiles abut) | R07 e960b51 |
-| outline | about 1:8 | 121.39 x 997.92 um, 1:8.2 | R07 e960b51 |
-| routing layers | tile M1-M6, top M1-M7, M8-M9 power | set in the flow, held by the floorplan check | R07 e960b51 |
-| static IR drop | 0.5% tile, 1.5% top | not yet analysed | |
+| tile stage balance | at most 182 ps | 20.3 ps, routed | R11 b696c35 |
+| fanout of rotation, exponent, error-bound registers | at most 32 loads | at most 26, routed | R11 b696c35 |
+| SLVT share | at most 35% of cells | tile 33.4%, top 9.8%, routed | R11 b696c35, R13 b9f3427 |
+| utilization | tile 60%, top 52% | tile 67.5%, top 38.0% routed (27.4% placed) | R11 b696c35, R13 b9f3427 |
+| channels between tiles | at most 10 um | 0 (tiles abut) | R13 b9f3427 |
+| outline | about 1:8; die_area_um2 at most 124,101 from the RTL freeze | 125.17 x 991.44 um (124,101 um2), 1:7.9 | R13 b9f3427 |
+| routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile signals M2-M5 with M6 for its supply pins; top M2-M7 | R11, R13 |
+| static IR drop | 0.5% tile, 1.5% top | tile passes at sign-off; top 5.33% VDD, 6.35% VSS | R11 b696c35, R13 b9f3427 |
 | RTL coverage | 90% of lines and branches | 100% and 100% | F03 f8b6b8a |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | F04 829dabf |
-| sign-off | SIGNOFF PASS at both levels | not run on a layout yet | |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL | R11 b696c35, R13 b9f3427 |
 
 ## Status
 
 Closed: the specification and review table, the bit-exact reference model and its tests
-against exact arithmetic, the RTL of both levels, the top-level testbench (all 12 runs pass,
-28 of 30 mutants caught),
-constraints by mode, the sign-off configurations, synthesis and placement of both levels
-with timing met at SS, and the lane count.
+against exact arithmetic, the RTL of both levels (frozen at 837c62f, the RTL of every
+routed run; a later change needs a reason from a report, a review or a failing test),
+the top-level testbench (all 12 runs
+pass, 28 of 30 mutants caught), constraints by mode, the sign-off configurations, the
+lane count, and the tile: routed, with views written from its extracted wires one corner
+a session, and signed off (R11).
 
-Open, each also listed in `signoff/pending`:
+Open, each also listed in `signoff/pending` with its figure:
 
-* the top's utilization, which the R0 SRAM holds near 32% (see runs/R07);
-* the top's clock trees (the balanced west tree and the east-strip tree), routing, GDS,
-  views of the routed tile, IR drop, and every layout check of the sign-off command.
-  The tile has reached global route with setup and hold met and no overflow (runs/R10,
-  before commit 8214cf6); its detailed route, final stage and GDS (`make tile-final`)
-  have not yet run to their end;
-* flat timing across the hierarchy, which needs routed levels.
-
-The four-state check after reset and the scan flush of every chain pass on the placed
-netlists (F05), and the fanout report passes on the placed tile (R08).
+* the top's timing at sign-off: the matrix broadcast and the SRAM's write data, each
+  built by repair from small buffers over half the column, and the scan pins of the
+  southern tiles (run R13);
+* the top's IR drop and the V1.S.1 markers in its bands (R13);
+* equivalence of the top's netlist, where the chains stitched through the tiles change
+  16 tiles' scan_in pins (R13);
+* the top's utilization, which the R0 SRAM and the narrow strips hold well under 52%;
+* flat timing across the hierarchy and the tap-to-tap skew of the tiles' clock pins
+  (the script is written; see R13 for what it has shown);
+* three surviving mutants in the tile's RTL (two in the slab clip constant, one in the
+  resolve stage's keep term), listed by the tile's sign-off run.
 
 ## Use
 
@@ -69,10 +76,13 @@ netlists (F05), and the fanout report passes on the placed tile (R08).
                        # tile and top through placement, equivalence, early sign-off,
                        # floorplan, fanout, four-state and scan flush checks
                        # (17 minutes on 15 cores at commit b8670ef, 8 of them mutants)
-    make top-place     # synthesis and placement of the tile and the top, in build/
-    make top-image     # pictures of the placed top
-    make tile-final    # the tile routed, with its DEF, netlist, SPEF and GDS (not yet
-                       # run to its end)
+    make               # both levels from their sources to GDS, in build/
+    make signoff       # the same, then the whole sign-off run of the tile and of the
+                       # top and the project's checks on the routed design; it runs
+                       # them all and fails if any fails
+    make handoff       # GDS, abstract, Liberty for SS, TT and FF, netlist, SPEF and
+                       # constraints of each level, in build/handoff/
+    make tile-final-image top-final-image   # pictures of the routed levels
 
 `build/` can be a link to a folder elsewhere; every result is rebuilt from the committed
 files, and a stage is redone when the content of one of its inputs changes.
