@@ -8,6 +8,7 @@ OPENROAD     ?= openroad
 
 include tools/tools.mk
 include checks.mk
+include flat.mk
 include perf.mk
 
 TILE := build/rtu_tile

@@ -63,10 +63,32 @@ that this run replaces, the failing items are:
 
 The port skew of R12 (50 ps in the east strip) is gone: every port register lies within
 the 45 ps window. The clock-crossing exceptions now pass, and so do structure and
-electrical. The routed top's tap-to-tap skew and the flat timing are not in this record;
-the flat-timing script is being brought up on these netlists.
+electrical.
+
+Flat timing across the hierarchy (``make flat-timing``: both routed netlists, the top's
+SPEF and the tile's SPEF on every copy, one corner and mode a session, in four slices of
+four tiles) agrees with sign-off:
+
+==================  ===============  ==============
+func                SS               FF
+==================  ===============  ==============
+setup WNS           -254.9 ps        +117.3 ps
+hold WNS            -3.6 ps          -20.3 ps
+inside the tiles    +29.8 / +24.3    met
+tap-to-tap skew     85.0 ps          61.0 ps
+==================  ===============  ==============
+
+The tiles' registers meet the top's on average (10.5 ps apart at SS), but the tiles
+differ from each other: lanes 8 to 15 are clocked about 50 ps earlier than lanes 0 to
+7, so the tap-to-tap skew is four times the 20 ps of the design review (DR-9). The
+builder balanced the tile pins as sinks among many others; the plan's own binary west
+tree is still to be built. The shift sessions cannot be judged: with scan_en held at 1
+the timer drops the kit clock gate's rising clock arc, so most registers see only the
+falling edge, and the check stops with exit 2. Key lines are in
+`reports/flat_timing_R13.txt`_.
 
 The verdict lines are in `reports/rtu_top_signoff_R13.txt`_, and the figures in
 ``runs/signoff.csv``. The picture of this layout is ``doc/images/rtu_top_routed.png``.
 
 .. _reports/rtu_top_signoff_R13.txt: reports/rtu_top_signoff_R13.txt
+.. _reports/flat_timing_R13.txt: reports/flat_timing_R13.txt

@@ -1,0 +1,30 @@
+# Flat timing of the routed top with every tile's own netlist and wires
+
+FLAT          := build/flat
+FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
+FLAT_SLICES   := 4
+FLAT_TILES    := 16
+FLAT_RUNS     := $(foreach session,$(FLAT_SESSIONS),$(foreach slice,0 1 2 3,$(FLAT)/$(session)_$(slice).rpt))
+
+# OpenSTA on its own, not inside OpenROAD: OpenROAD's hierarchical link
+# leaves the wires of the nets that cross into the tiles partly unannotated,
+# and it needs more memory. A slice takes about 5 GB, so the sessions run
+# one after another.
+STA ?= sta
+
+.PHONY: flat-timing
+.NOTPARALLEL: flat-timing
+
+flat-timing: $(FLAT_RUNS)
+	$(PYTHON) scripts/flat_timing_check.py $(FLAT) --sessions $(FLAT_SESSIONS) --slices $(FLAT_SLICES) \
+	  --tiles $(FLAT_TILES) --skew-limit 20 --out $(FLAT)/flat_timing.rpt
+
+# A session that fails leaves its status and log and no report, so the
+# checker stops on it and the next run repeats it.
+$(FLAT)/%.rpt: build/rtu_tile/final.gds build/rtu_top/final.gds scripts/flat_timing.tcl flow/lib.tcl constraints/rtu_top.sdc
+	@mkdir -p $(@D)
+	rm -f $(FLAT)/$*.*
+	FLAT_CORNER=$(word 2,$(subst _, ,$*)) SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) \
+	FLAT_SLICE=$(word 3,$(subst _, ,$*))/$(FLAT_SLICES) FLAT_OUT=$(FLAT)/$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(STA) -threads 4 -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1; \
+	  echo $$? > $(FLAT)/$*.status

@@ -30,6 +30,8 @@ figures are the sign-off command's; flow figures are the layout stages' own.
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | tile: sign-off setup slack +33 ps; top: -273 ps at SS (433 ends), -29 ps at TT, met at FF | R11 b696c35, R13 b9f3427 |
 | hold at SS, TT and FF | met | tile: sign-off hold slack +10 ps; top: -24 ps at FF (192 ends) | R11 b696c35, R13 b9f3427 |
+| flat timing across the hierarchy, func | met at SS and FF | setup -254.9 ps at SS, hold -20.3 ps at FF; shift mode cannot be timed flat | R13 b9f3427 |
+| tap-to-tap skew of the tiles' clock pins | at most 20 ps at SS and FF | 85.0 ps at SS, 61.0 ps at FF | R13 b9f3427 |
 | configuration clock | 5 ns, asynchronous | met at sign-off (R12) | R12 b696c35 |
 | latency, port to port | one value, at most 20 cycles | 12 for every pair | F01 f8b6b8a, R11 b696c35 |
 | throughput | 16 pairs a cycle less fill cycles | 15.75 pairs a cycle at a fill fraction of 1/64 (1.000 of the bound) | F01 f8b6b8a, R11 b696c35 |
@@ -65,8 +67,8 @@ Open, each also listed in `signoff/pending` with its figure:
 * equivalence of the top's netlist, where the chains stitched through the tiles change
   16 tiles' scan_in pins (R13);
 * the top's utilization, which the R0 SRAM and the narrow strips hold well under 52%;
-* flat timing across the hierarchy and the tap-to-tap skew of the tiles' clock pins
-  (the script is written; see R13 for what it has shown);
+* the tap-to-tap skew of the tiles' clock pins (85 ps at SS), which needs the plan's
+  balanced west tree, and flat timing, whose shift mode the timer cannot judge (R13);
 * three surviving mutants in the tile's RTL (two in the slab clip constant, one in the
   resolve stage's keep term), listed by the tile's sign-off run.
 
