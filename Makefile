@@ -285,7 +285,7 @@ handoff: tile-views top-views
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := 8
 PROJECT_CHECKS := routed-fanout routed-balance routed-slvt routed-floorplan-check four-state \
-  scan-flush-tile scan-flush-top flat-timing perf-check
+  scan-flush-routed flat-timing perf-check
 
 signoff: tile-views top-final tile-final-image top-final-image
 	@failed=""; \

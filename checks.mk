@@ -8,7 +8,7 @@ PYTHON       ?= python3
 CHECKS        := build/checks
 CHECK_THREADS := 4
 
-.PHONY: four-state scan-flush-tile scan-flush-top
+.PHONY: four-state scan-flush-tile scan-flush-top scan-flush-routed
 
 # The kit's models are of the RVT cells, and the design uses LVT and SLVT:
 # renamed copies are made at run time.
@@ -34,20 +34,25 @@ four-state: $(CHECK_KIT_L)
 	  --simulate "$(call SIMULATE_COMMAND,$(FOUR_STATE)/files.f,four_state_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS))" \
 	  tb/four_state_tb.sv tb/models/fakeram_256x128.v $(sort $(wildcard rtl/*.sv)) $(CHECK_KIT_L)
 
-# scan flush of the placed netlists, the top with the tile's own netlist
-SCAN_TILE := $(CHECKS)/scan_tile
-SCAN_TOP  := $(CHECKS)/scan_top
+# scan flush of the placed netlists, or with SCAN_STAGE=final of the routed
+# ones, the top with the tile's own netlist
+SCAN_STAGE ?= place
+SCAN_TILE  := $(CHECKS)/scan_tile_$(SCAN_STAGE)
+SCAN_TOP   := $(CHECKS)/scan_top_$(SCAN_STAGE)
 
-scan-flush-tile: build/rtu_tile/place.odb $(CHECK_KIT_L) $(CHECK_KIT_SL)
+scan-flush-routed:
+	$(MAKE) --no-print-directory SCAN_STAGE=final scan-flush-tile scan-flush-top
+
+scan-flush-tile: build/rtu_tile/$(SCAN_STAGE).odb $(CHECK_KIT_L) $(CHECK_KIT_SL)
 	$(PYTHON) scripts/scan_flush.py --out $(SCAN_TILE) \
 	  --simulate "$(call SIMULATE_COMMAND,$(SCAN_TILE)/files.f,scan_flush_tile_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS)) $(SIMULATE_NETLIST)" \
-	  --netlist build/rtu_tile/rtu_tile.place.v --chains build/rtu_tile/scan_chains.tsv \
-	  tb/scan_flush_bench.sv tb/scan_flush_tile_tb.sv $(CHECK_KIT_L) $(CHECK_KIT_SL) build/rtu_tile/rtu_tile.place.v
+	  --netlist build/rtu_tile/rtu_tile.$(SCAN_STAGE).v --chains build/rtu_tile/scan_chains.tsv \
+	  tb/scan_flush_bench.sv tb/scan_flush_tile_tb.sv $(CHECK_KIT_L) $(CHECK_KIT_SL) build/rtu_tile/rtu_tile.$(SCAN_STAGE).v
 
-scan-flush-top: build/rtu_tile/place.odb build/rtu_top/place.odb $(CHECK_KIT_L) $(CHECK_KIT_SL)
+scan-flush-top: build/rtu_tile/$(SCAN_STAGE).odb build/rtu_top/$(SCAN_STAGE).odb $(CHECK_KIT_L) $(CHECK_KIT_SL)
 	$(PYTHON) scripts/scan_flush.py --out $(SCAN_TOP) \
 	  --simulate "$(call SIMULATE_COMMAND,$(SCAN_TOP)/files.f,scan_flush_top_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS)) $(SIMULATE_NETLIST)" \
-	  --netlist build/rtu_top/rtu_top.place.v --chains build/rtu_top/scan_chains.tsv \
+	  --netlist build/rtu_top/rtu_top.$(SCAN_STAGE).v --chains build/rtu_top/scan_chains.tsv \
 	  --block rtu_tile=build/rtu_tile/scan_chains.tsv --cfg-chain last \
 	  tb/scan_flush_bench.sv tb/scan_flush_top_tb.sv tb/models/fakeram_256x128.v $(CHECK_KIT_L) $(CHECK_KIT_SL) \
-	  build/rtu_tile/rtu_tile.place.v build/rtu_top/rtu_top.place.v
+	  build/rtu_tile/rtu_tile.$(SCAN_STAGE).v build/rtu_top/rtu_top.$(SCAN_STAGE).v

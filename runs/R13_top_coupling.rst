@@ -87,6 +87,13 @@ the timer drops the kit clock gate's rising clock arc, so most registers see onl
 falling edge, and the check stops with exit 2. Key lines are in
 `reports/flat_timing_R13.txt`_.
 
+The project's checks on the routed levels of this run all pass: the scan flush of the
+routed netlists (``make scan-flush-routed``: both tile chains and all 34 top chains,
+with the tiles' own netlists inside), the four-state run after reset, the latency and
+throughput from the bench's figures (``make perf-check``: latency 12, 15.75 pairs a
+cycle), SLVT share (top 9.8%), and the floorplan check of the routed top (no misses,
+tiles abut).
+
 The verdict lines are in `reports/rtu_top_signoff_R13.txt`_, and the figures in
 ``runs/signoff.csv``. The picture of this layout is ``doc/images/rtu_top_routed.png``.
 
