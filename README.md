@@ -77,7 +77,8 @@ Open, each also listed in `signoff/pending` with its figure:
     make ci            # what CI runs: model tests, bench, coverage and mutants,
                        # tile and top through placement, equivalence, early sign-off,
                        # floorplan, fanout, four-state and scan flush checks
-                       # (17 minutes on 15 cores at commit b8670ef, 8 of them mutants)
+                       # (10 minutes on a fresh clone with an empty HOME at commit
+                       # 8ee0c01, passing; the tile is now routed on the way)
     make               # both levels from their sources to GDS, in build/
     make signoff       # the same, then the whole sign-off run of the tile and of the
                        # top and the project's checks on the routed design; it runs
