@@ -162,6 +162,35 @@ returns 16 pairs a cycle, less the cycles that matrix fills take.
 The align step is the one thin step. It runs from rank 2 into R1, so the wait for the SRAM
 is spent in the top's second rank and never inside the tile.
 
+Tile outputs
+============
+
+The tile is hardened and signed off on its own, and its results are specified at its pins
+as well. A pair and the matrix on the ``mat_*`` pins are sampled together when
+``lane_valid`` is 1 at a tile edge ``n``, and R9 drives the pair's result after edge
+``n + 8``.
+
+==============  ===  =====  ======================================================
+port            dir  width  meaning
+==============  ===  =====  ======================================================
+out_valid       out  1      a result in this cycle
+out_hit         out  1      the ray may meet the box
+out_distance    out  12     entry distance in node units, a lower bound
+out_tag         out  18     the pair's ``lane_tag``
+==============  ===  =====  ======================================================
+
+The tile registers ``rst_n`` once. A low ``rst_n`` sampled at edge ``k`` clears every
+valid bit at edge ``k + 1``. A pair sampled at edge ``n`` is returned when ``rst_n`` was
+sampled high at every edge from ``n - 1`` to ``n + 7``, and is lost otherwise.
+
+From edge ``k + 1`` of the first reset on, ``out_hit``, ``out_distance`` and ``out_tag``
+are 0 in every cycle in which ``out_valid`` is 0, and ``out_distance`` is 0 in every cycle
+in which ``out_hit`` is 0. Before that edge all four outputs are unknown. R9 has no reset.
+It also captures in the cycle after its valid bit falls and in every cycle of reset, and
+there it takes the zeroed result, which replaces the last pair's. This holds with
+``scan_en`` at 0. A scan shift leaves arbitrary values in R9 and the valid bits, and the
+rule then holds again from the next reset.
+
 Matrix cache
 ============
 

@@ -56,6 +56,12 @@ reason = "the layout flow swaps in scan flops and stitches both chains after pla
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# the tile's own bench, on its pins
+[[extra_bench]]
+top = "rtu_tile_tb"
+files = ["tb/rtu_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # power of the named copy in the top's workload run
 [power]
 workload = "test=workload"
