@@ -91,9 +91,15 @@ set_output_delay {*}$config_outside -max [expr {0.50 * $config_period}] $registe
 set_output_delay {*}$config_outside -min 0 $register_outputs
 
 # Scan chains, north edge
-# The last chain holds the configuration domain and shifts on cfg_clk, every other one on clk. The tester gets a quarter
-# of the period each way. The chains pass through the tiles, whose timing views know nothing of scan_en, so sign-off's
-# functional mode times the scan pins to and from the tiles at 909 ps, and so does the layout flow.
+# The last chain holds the configuration domain and shifts on cfg_clk, every other one on clk. In shift mode the tester
+# gets a quarter of the period each way. In func mode nothing outside drives or samples the scan ports, so like scan_en
+# and test_mode they claim no time outside. The chains pass through the tiles, whose timing views know nothing of
+# scan_en, so the functional mode still times the scan pins to and from the tiles at 909 ps, from and to the ports.
+if {$constraint_mode eq "shift"} {
+    set scan_share 0.25
+} else {
+    set scan_share 0.0
+}
 set scan_chains [llength [get_ports scan_in*]]
 set core_scan_inputs {}
 set core_scan_outputs {}
@@ -103,13 +109,13 @@ for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
 }
 set config_scan_input [get_ports "scan_in\[[expr {$scan_chains - 1}]\]"]
 set config_scan_output [get_ports "scan_out\[[expr {$scan_chains - 1}]\]"]
-set_input_delay {*}$core_outside -max [expr {0.25 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_outside -max [expr {$scan_share * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.25 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -max [expr {$scan_share * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$config_outside -max [expr {0.25 * $config_period}] $config_scan_input
+set_input_delay {*}$config_outside -max [expr {$scan_share * $config_period}] $config_scan_input
 set_input_delay {*}$config_outside -min 0 $config_scan_input
-set_output_delay {*}$config_outside -max [expr {0.25 * $config_period}] $config_scan_output
+set_output_delay {*}$config_outside -max [expr {$scan_share * $config_period}] $config_scan_output
 set_output_delay {*}$config_outside -min 0 $config_scan_output
 
 # scan_en and test_mode are changed only between test phases, with the clocks stopped or slow, so they claim no time

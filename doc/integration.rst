@@ -35,6 +35,8 @@ ports          budget
 ``fill_*``     50% (455 ps) before the pin
 ``res_*``      the stack unit gets 45% of the period (409 ps) after the pin
 ``reg_*``      50% of the ``cfg_clk`` period each way
+``scan_*``     in shift mode (both clocks at 10 ns) the tester gets 25% each way; in
+               functional mode nothing outside may drive or sample them
 =============  =======================================================================
 
 Every port is characterized with a BUFx2 driver and a 5 fF load. Hold is met with a

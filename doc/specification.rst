@@ -327,10 +327,11 @@ Test
 ====
 
 Every flop outside the reset synchronizers is a scan flop, and the first stages of the
-clock-domain synchronizers stay off the chains. Each tile has two chains, ``scan_in[1:0]`` to ``scan_out[1:0]``. At
-the top, chain ``2i`` runs through lane ``i``'s ingress registers and then tile ``i``'s
-chain 0, and chain ``2i+1`` through tile ``i``'s chain 1 and then lane ``i``'s egress
-registers. The last two chains hold the central core-domain logic and the configuration
+clock-domain synchronizers stay off the chains. Each tile has two chains, ``scan_in[1:0]``
+to ``scan_out[1:0]``. At the top, chain ``2i`` runs through tile ``i``'s chain 0 and then
+lane ``i``'s ingress registers, and chain ``2i+1`` through tile ``i``'s chain 1 and then
+lane ``i``'s egress registers. Every tile's ``scan_in`` pins are therefore driven straight
+from the top's ``scan_in`` ports, as the RTL connects them. The last two chains hold the central core-domain logic and the configuration
 domain, so no chain mixes clocks and no lockup latch is needed. Each register group has a
 clock gate behind ``rtu_clock_gate``, enabled by that group's valid, with ``scan_en`` as
 its test enable. ``scan_en`` has a buffer tree.

@@ -143,7 +143,7 @@ proc output_net {iterm} {
 # links, each {instance input_pin output_pin}
 proc stitch_chain {scan_in scan_out links} {
   set block [ord::get_db_block]
-  set previous [[$block findBTerm $scan_in] getNet]
+  set previous [port_buffered_net [$block findBTerm $scan_in]]
   foreach link $links {
     lassign $link inst input output
     set iterm [$inst findITerm $input]
@@ -156,8 +156,8 @@ proc stitch_chain {scan_in scan_out links} {
 
   # The port was tied low, or joined to a block's scan output, in the
   # netlist; a tie cell goes if nothing else uses it. A buffer of its own
-  # then drives the port from beside the last link, so that the route to the
-  # port is buffered apart from the link's functional loads.
+  # then drives the port from beside the pin, and the route to it is
+  # repeated like any long net.
   set port [$block findBTerm $scan_out]
   set tied [$port getNet]
   if {$tied ne "NULL"} {
@@ -168,13 +168,29 @@ proc stitch_chain {scan_in scan_out links} {
   }
   set name [regsub -all {[^A-Za-z0-9]} $scan_out _]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}buffer]
-  set end [[$previous getFirstOutput] getBBox]
-  $buffer setLocation [$end xCenter] [$end yCenter]
+  set end [$port getBBox]
+  $buffer setLocation [$end xCenter] [expr {[$end yCenter] - [[$buffer getMaster] getHeight]}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $previous
   set net [odb::dbNet_create $block ${name}net]
   [$buffer findITerm Y] connect $net
   $port connect $net
+}
+
+# The net behind a port's input buffer, or the port's own net if it has none
+proc port_buffered_net {port} {
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        return $output
+      }
+    }
+  }
+  return $net
 }
 
 proc remove_unloaded_ties {net} {
@@ -256,8 +272,9 @@ proc clock_port {inst} {
   return ""
 }
 
-# Top: chain 2i runs through lane i's ingress ranks, then tile i's chain 0,
-# and chain 2i+1 through tile i's chain 1, then lane i's egress flops. The last
+# Top: chain 2i runs through tile i's chain 0, then lane i's ingress ranks,
+# and chain 2i+1 through tile i's chain 1, then lane i's egress flops. The
+# tiles come first so that their scan_in pins stay on the ports, as in the RTL. The last
 # two hold the rest of the core domain and the configuration domain, which
 # lie in the bands, so they run along rows.
 proc plan_scan_chains_rtu_top {column_width} {
@@ -279,7 +296,7 @@ proc plan_scan_chains_rtu_top {column_width} {
   foreach tile [insts_of_master rtu_tile] {
     set lane [lane_of [$tile getName]]
     dict set chains [expr {2 * $lane}] [concat \
-      [flop_links [serpentine $strip(ingress,$lane) $column_width]] [list [list $tile scan_in\[0\] scan_out\[0\]]]]
+      [list [list $tile scan_in\[0\] scan_out\[0\]]] [flop_links [serpentine $strip(ingress,$lane) $column_width]]]
     dict set chains [expr {2 * $lane + 1}] [concat \
       [list [list $tile scan_in\[1\] scan_out\[1\]]] [flop_links [serpentine $strip(egress,$lane) $column_width]]]
   }

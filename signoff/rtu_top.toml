@@ -17,9 +17,11 @@ name = "shift"
 sdc = ["constraints/rtu_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
-# scan ports, a quarter of the shift period for the tester
+# scan ports, a quarter of the shift period for the tester; in func mode
+# nothing outside uses them
 [[timing.port]]
 name = ["scan_in", "scan_out"]
+modes = ["shift"]
 input_pct = [0, 25]
 output_pct = [0, 25]
 

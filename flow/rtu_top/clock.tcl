@@ -62,3 +62,34 @@ insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins u_matrix_ram.
   -location [list [expr {[ord::dbu_to_microns $pin_x] - 2.0}] [ord::dbu_to_microns $pin_y]] \
   -buffer_name ram_clock -net_name ram_clock
 puts "clock: SRAM clock on [$tap_net getName], [format %.1f [ord::dbu_to_microns $nearest]] um from its pin"
+
+# Tile clock pins
+# The builder drives the tiles' pins early by their insertion delay and
+# balances them. At R13 they were some 40 ps apart after the tree, at the
+# placement's estimate, and the tiles' registers 85 ps apart in flat timing
+# of the routed top, against 20 ps between taps. Setup repair may change a clock tree to help
+# a near miss, so the nets into the pins and their drivers are kept as
+# built from here on, and the spread is reported.
+proc clock_pin_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rtu_tile"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set_dont_touch [get_nets [$net getName]]
+  set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
+  lappend arrivals [clock_pin_arrival [get_pins [$inst getName]/clk] ss]
+}
+puts [format "clock: tile pins at %.1f to %.1f ps at the slow corner" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]

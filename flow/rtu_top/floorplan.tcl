@@ -82,7 +82,10 @@ foreach inst [$block getInsts] {
     place_fixed $inst $sram_x $sram_y
   }
 }
-cut_rows -halo_width_x $edge_halo -halo_width_y 0
+# Rows are also cut one row back from the tiles' north and south edges. A
+# row that abuts a tile lays the top's rail and its M1-M2 vias over the
+# tile's own edge rail, and the two via arrays are out of step (V1 spacing).
+cut_rows -halo_width_x $edge_halo -halo_width_y $row_height
 create_blockage -region [list [expr {$sram_x - $macro_halo}] [expr {$sram_y - $macro_halo}] \
   [expr {$sram_x + $sram_width + $macro_halo}] [expr {$sram_y + $sram_height + $macro_halo}]]
 

@@ -4,6 +4,7 @@
 source flow/lib.tcl
 source flow/scan.tcl
 source flow/fanout.tcl
+source flow/repeaters.tcl
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 
 read_kit $corners $macro_lefs $macro_libs
@@ -43,6 +44,19 @@ write_chains [build_path scan_chains.tsv] $chains
 # again with the chains, then legal rows and repair
 global_placement -timing_driven -incremental -density $place_density {*}$place_options
 adopt_into_regions
+
+# repeater chains on the long nets, from where their ends now lie
+if {[info exists repeater_cell]} {
+  set repeater_ndr {}
+  if {[llength $repeater_rule]} {
+    set repeater_ndr repeated
+    create_ndr -name $repeater_ndr {*}$repeater_rule
+  }
+  set upper [lmap net [nets_at_pins $upper_nets] {get_full_name $net}]
+  repeat_long_nets [build_path repeaters.tsv] $repeater_span $repeater_max_loads $repeater_cell \
+    $repeater_spacing $upper $upper_layers $repeater_layers $repeater_east $repeater_ndr
+  adopt_into_regions
+}
 estimate_parasitics -placement
 repair_design
 adopt_into_regions
