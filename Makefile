@@ -36,7 +36,7 @@ SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 LAYOUT_SCRIPTS := flow/lib.tcl flow/scan.tcl flow/fanout.tcl flow/repeaters.tcl
 
-.PHONY: all tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-fanout tile-balance tile-views tile-equivalence tile-image \
+.PHONY: bump-sources bump-sources-check all tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-fanout tile-balance tile-views tile-equivalence tile-image \
         top-synth top-floorplan top-place top-cts top-grt top-route top-final top-image ci ci-model ci-function ci-flow ci-early ci-floorplan-check
 
 .DEFAULT_GOAL := all
@@ -289,6 +289,7 @@ PROJECT_CHECKS := routed-fanout routed-balance routed-slvt routed-floorplan-chec
 
 signoff: tile-views top-final tile-final-image top-final-image
 	@failed=""; \
+	$(MAKE) --no-print-directory bump-sources-check || failed="$$failed bump-sources-check"; \
 	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rtu_tile || failed="$$failed signoff:rtu_tile"; \
 	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rtu_top || failed="$$failed signoff:rtu_top"; \
 	for check in $(PROJECT_CHECKS); do \
@@ -296,6 +297,16 @@ signoff: tile-views top-final tile-final-image top-final-image
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every sign-off run and project check passed"
+
+# Feed points of the top's drop analysis, one set for each bump, written
+# from the floorplan's bump sites into a file that the sign-off
+# configuration includes. The check fails when the committed file no longer
+# matches the floorplan.
+bump-sources: $(TOP)/floorplan.odb
+	$(PYTHON) scripts/bump_sources.py $(TOP)/bumps.tsv --out signoff/rtu_top.bumps.toml
+
+bump-sources-check: $(TOP)/floorplan.odb
+	$(PYTHON) scripts/bump_sources.py $(TOP)/bumps.tsv --out signoff/rtu_top.bumps.toml --check
 
 # Fanout of the broadcast registers, stage balance and SLVT share of the
 # routed levels

@@ -55,7 +55,9 @@ Power
 
 The macro's grid ends on M9. Each rail is expected at bumps on a 50 um square pitch, the
 two rails offset by 25 um, and the static drop inside the macro is held to 1.5% in the top
-and 0.5% in the tiles. The SRAM is taken at 5 mW.
+and 0.5% in the tiles. The first VDD bump stands at (12.5, 12.5) um and the first VSS
+bump at (37.5, 37.5) um, from the die's south-west corner; the M9 straps of each rail lie
+in groups of eight under its bump columns. The SRAM is taken at 5 mW.
 
 Test
 ====

@@ -358,14 +358,23 @@ south, eight above and eight below a middle band.
      |  |  ...                                      |   |
      |  |  tile 15                                  |   |
      +--------------------------------------------------+
-     W: west strip (ingress ranks, trunk repeaters, clock taps)
-     E: east strip (egress registers, east clock taps)
+     W: west strip (ingress ranks, broadcast repeaters, clock taps)
+     E: east strip (egress registers, write-data repeaters, east clock taps)
 
 Each lane is a straight pipe. Its ``ray_*`` pins sit on the west edge beside its tile, its
 ingress ranks in the west strip beside the tile, and its ``res_*`` pins and egress
 registers in the east strip beside the same tile. Inside the tile the stages run west to
 east. The matrix enters each tile on its west edge, beside the lane inputs, so both
 operands of the rotate arrive where the align and rotate logic sit.
+
+Every net that runs along the column has a chain of strong buffers (BUFx12) in a strip,
+one beside the driver and then one every two tiles (112 um), each driving the loads up
+to the next. The matrix broadcast leaves decompress in the middle band and runs north
+and south on M6 and M7 over the west strip and the tiles' west edges. The SRAM's write
+data runs from the north band down the east strip on M6 and M7 and crosses the middle
+band to the SRAM's pins, which leaves the west strip's M7 tracks to the broadcast. The
+nets from input ports (scan, fill control and group valid) also keep to M6 and M7, and
+the other long nets to M4 to M7. A chain and its nets are not changed by timing repair.
 
 The SRAM stands in orientation R0. Its bit cells' fins and gates must keep the kit's
 directions, so a quarter turn is not allowed even though the abstract would route. At R0
@@ -379,6 +388,10 @@ M7, and its grid climbs to M8 and M9 for power. The static IR drop limit of 2% p
 rail is shared out as 0.5% in the tile and 1.5% in the top, since the drops add. The
 top's grid is fed at bump sites, each rail's bumps on a 50 um square pitch with the rails
 offset by 25 um, each bump modelled as feed points on the M9 straps under a 20 um pad.
+Under each column of bumps lie eight 2 um M9 straps of that column's rail. M8 straps of
+1.5 um run east to west every 5 um for each rail, and the M7 straps stay 0.288 um wide
+at 10.8 um, since M7 also carries the long nets. The first VDD bump is at (12.5, 12.5) um
+and the first VSS bump at (37.5, 37.5) um.
 The SRAM is taken at 5 mW, and every figure that rests on its abstract model is an
 estimate.
 

@@ -457,17 +457,41 @@ proc place_row_taps {master_name distance} {
 }
 
 # Bump sites of the supply model: each rail on a square pitch, VSS offset
-# from VDD by half of it in both directions
-proc write_bumps {file pitch offset size} {
-  set die [[ord::get_db_block] getDieArea]
+# from VDD by half of it in both directions. Each site lists the straps of
+# its own net on the layer that run under its pad, as centre and span in
+# microns, since the feed points of the drop analysis must lie on them.
+proc write_bumps {file pitch offset size layer} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
   set width [ord::dbu_to_microns [$die xMax]]
   set height [ord::dbu_to_microns [$die yMax]]
   set out [open $file w]
-  puts $out "net\tx_um\ty_um\tsize_um\tlayer"
+  puts $out "net\tx_um\ty_um\tsize_um\tlayer\tstraps_um"
   foreach {net shift} [list VDD 0.0 VSS [expr {$pitch / 2.0}]] {
+    set straps {}
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+          lappend straps [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+        }
+      }
+    }
     for {set x [expr {$offset + $shift}]} {$x < $width} {set x [expr {$x + $pitch}]} {
       for {set y [expr {$offset + $shift}]} {$y < $height} {set y [expr {$y + $pitch}]} {
-        puts $out [format "%s\t%.3f\t%.3f\t%.1f\tM9" $net $x $y $size]
+        set under {}
+        foreach strap [lsort -real -index 0 $straps] {
+          lassign $strap centre low high
+          set low [expr {max($low, $y - $size / 2.0)}]
+          set high [expr {min($high, $y + $size / 2.0)}]
+          if {abs($centre - $x) <= $size / 2.0 && $high > $low} {
+            lappend under [format "%.3f:%.3f:%.3f" $centre $low $high]
+          }
+        }
+        if {$under eq {}} {
+          error "write_bumps: no $layer strap of $net under the bump at $x $y"
+        }
+        puts $out [format "%s\t%.3f\t%.3f\t%.1f\t%s\t%s" $net $x $y $size $layer [join $under " "]]
       }
     }
   }

@@ -183,9 +183,16 @@ proc repeat_net {net cell spacing columns layers ndr} {
   return $added
 }
 
+# A net driven by an input port's buffer, which the port's budget leaves
+# little time
+proc from_input_port {net} {
+  set input [[[$net getFirstOutput] getInst] findITerm A]
+  return [expr {$input ne "NULL" && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] > 0}]
+}
+
 # Nets named in upper (a list of names) keep to upper_layers between their
-# repeaters and take the non-default rule ndr, the others keep to
-# other_layers. Nets driven by cells that match
+# repeaters and take the non-default rule ndr, and so do the nets from
+# input ports; the others keep to other_layers. Nets driven by cells that match
 # east_drivers run in the east strip, on upper_layers.
 proc repeat_long_nets {report span max_loads cell spacing upper upper_layers other_layers east_drivers ndr} {
   set columns [strip_columns]
@@ -199,7 +206,7 @@ proc repeat_long_nets {report span max_loads cell spacing upper upper_layers oth
   foreach net $nets {
     set name [$net getName]
     set loads [expr {[llength [$net getITerms]] - 1}]
-    set layers [expr {$name in $upper ? $upper_layers : $other_layers}]
+    set layers [expr {$name in $upper || [from_input_port $net] ? $upper_layers : $other_layers}]
     set net_ndr [expr {$name in $upper ? $ndr : ""}]
     set net_columns $columns
     set driver [[$net getFirstOutput] getInst]

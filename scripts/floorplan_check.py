@@ -497,7 +497,7 @@ def check_chains(check, design, lef, settings):
             lane = number // 2
             tile = "lane[%d].u_tile" % lane
             strip = "lane[%d].u_ingress." % lane if number % 2 == 0 else "lane[%d].u_egress." % lane
-            tile_at = len(names) - 1 if number % 2 == 0 else 0
+            tile_at = 0
             others = [n for i, n in enumerate(names) if i != tile_at]
             if names.count(tile) != 1 or names[tile_at] != tile or not all(n.startswith(strip) for n in others):
                 wrong.append(number)

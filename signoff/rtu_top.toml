@@ -1,4 +1,5 @@
-include = "signoff/rtu_top.limits.toml"
+# the bumps' feed points come from scripts/bump_sources.py (make bump-sources)
+include = ["signoff/rtu_top.limits.toml", "signoff/rtu_top.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -17,13 +18,20 @@ name = "shift"
 sdc = ["constraints/rtu_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
-# scan ports, a quarter of the shift period for the tester; in func mode
-# nothing outside uses them
+# scan ports: a quarter of the shift period for the tester; in func mode
+# nothing outside drives or samples them, so like scan_en and test_mode they
+# claim no time outside
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["shift"]
 input_pct = [0, 25]
 output_pct = [0, 25]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # in shift, every other port also leaves at least a quarter of the period outside
 [[timing.port]]

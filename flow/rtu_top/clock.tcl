@@ -30,11 +30,12 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -max_skew 20 -max_slew 55 -no_gate_clones
 
-# The SRAM takes the clock net of the nearest tile's clock pin, so it
-# launches the matrix as early as the tiles' pins are clocked, ahead of their
-# registers by the tile's insertion delay. The SRAM's address and data come
-# from the middle band's registers, which are clocked later, so its setup
-# and hold gain from this as well.
+# The SRAM takes its clock from the net that feeds the buffer of the
+# nearest tile's clock pin, through a strong buffer of its own, so it is
+# clocked about when the tiles' pins are, ahead of their registers by the
+# tile's insertion delay. That time goes to the matrix broadcast, at the
+# cost of the SRAM's write data and address, which had more to spare (R14).
+# The clock pin is 25 fF, too much to hang on a tile's tap net directly.
 set pin_box [$ram_clock getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -54,14 +55,13 @@ foreach inst [$block getInsts] {
 if {$tap_net eq {}} {
   error "no tile clock pin to take the SRAM's clock from"
 }
-$ram_clock connect $tap_net
-
-# The SRAM's clock to output grows fast with the slew at its clock pin, so
-# the pin gets a strong buffer of its own beside it.
+set tap_buffer [[$tap_net getFirstOutput] getInst]
+set feed_net [[$tap_buffer findITerm A] getNet]
+$ram_clock connect $feed_net
 insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins u_matrix_ram.u_ram/clk] \
   -location [list [expr {[ord::dbu_to_microns $pin_x] - 2.0}] [ord::dbu_to_microns $pin_y]] \
   -buffer_name ram_clock -net_name ram_clock
-puts "clock: SRAM clock on [$tap_net getName], [format %.1f [ord::dbu_to_microns $nearest]] um from its pin"
+puts "clock: SRAM clock from [$feed_net getName], ahead of [$tap_buffer getName] at a tile [format %.1f [ord::dbu_to_microns $nearest]] um from its pin"
 
 # Tile clock pins
 # The builder drives the tiles' pins early by their insertion delay and

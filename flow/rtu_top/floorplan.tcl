@@ -74,7 +74,11 @@ foreach inst [$block getInsts] {
 # SRAM in the middle band, pins facing the broadcast trunk in the west
 # strip, behind a channel for the hold buffers of its inputs. The tiles abut
 # their strips, so rows are cut along their edges and only the SRAM gets a
-# keep-out all round.
+# keep-out all round. The row against a tile's north or south edge goes too,
+# because its outer rail lies on the tile's own edge rail: the grid can
+# drop no via there, the cells on it would hang on a rail fed only from the
+# strips, and its M1-M2 via array stands out of step with the tile's (V1
+# spacing).
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
     set sram_x [expr {$west_width + $hold_channel}]
@@ -82,9 +86,6 @@ foreach inst [$block getInsts] {
     place_fixed $inst $sram_x $sram_y
   }
 }
-# Rows are also cut one row back from the tiles' north and south edges. A
-# row that abuts a tile lays the top's rail and its M1-M2 vias over the
-# tile's own edge rail, and the two via arrays are out of step (V1 spacing).
 cut_rows -halo_width_x $edge_halo -halo_width_y $row_height
 create_blockage -region [list [expr {$sram_x - $macro_halo}] [expr {$sram_y - $macro_halo}] \
   [expr {$sram_x + $sram_width + $macro_halo}] [expr {$sram_y + $sram_height + $macro_halo}]]
@@ -151,16 +152,33 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
+
+# M7 is shared with the broadcast and other long nets, so its straps stay
+# narrow. The M8 straps above are close enough that an M7 strap carries
+# current only a few microns. On straps this narrow pdngen spreads the V6
+# cuts to four a crossing and warns (PDN-9520), which the drop allows.
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.25
 
 # Each rail's bumps stand on a square pitch, the two rails offset by half
-# of it, so each M8 and M9 strap runs under a line of one rail's bumps.
+# of it in both directions, so every column of bumps belongs to one rail.
+# M9 lies in a group of straps under each column, all of the column's rail,
+# so that a bump feeds every M9 strap under its pad. Each group names its
+# net, because a plain pair of straps starts with ground and would put VSS
+# under the VDD bumps.
 set half_pitch [expr {$bump_pitch / 2.0}]
 set bump_offset [expr {$half_pitch / 2.0}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$half_pitch - 1.6}] -pitch $bump_pitch \
-  -offset $bump_offset
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$half_pitch - 1.6}] -pitch $bump_pitch \
-  -offset $bump_offset
+set m9_width 2.0
+set m9_space 1.0
+set m9_pitch [expr {$m9_width + $m9_space}]
+set m9_count [expr {int(($half_pitch - $m9_space - $m9_width) / $m9_pitch) + 1}]
+set m9_span [expr {($m9_count - 1) * $m9_pitch}]
+set rails {VDD VSS}
+for {set column 0} {$bump_offset + $column * $half_pitch < $width} {incr column} {
+  set first [expr {$bump_offset + $column * $half_pitch - $m9_span / 2.0}]
+  add_pdn_stripe -grid top -layer M9 -nets [lindex $rails [expr {$column % 2}]] -width $m9_width \
+    -spacing $m9_space -pitch $m9_pitch -offset $first -number_of_straps $m9_count -extend_to_boundary
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -176,4 +194,4 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {0 0 0 0}
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
-write_bumps [build_path bumps.tsv] $bump_pitch $bump_offset $bump_size
+write_bumps [build_path bumps.tsv] $bump_pitch $bump_offset $bump_size M9

@@ -40,22 +40,23 @@ set scan_column 5.0
 set upper_nets {{lane*.u_tile} mat_* u_matrix_ram.u_ram wd_in*}
 set upper_layers M6-M7
 # Every net that spans more than a tile and a half north to south gets a
-# chain of strong repeaters, three tiles apart, in the strip beside its far
-# loads. The broadcast keeps to M6 and M7 between them, the others (scan,
-# fill control, group valid) to M4 to M7, since the west strip had too few
-# M7 tracks for all of them. The SRAM's write data runs down the east strip
+# chain of strong repeaters, two tiles apart, in the strip beside its far
+# loads. The broadcast and the nets from input ports (scan, fill control,
+# group valid) keep to M6 and M7 between them, the others to M4 to M7,
+# since the west strip had too few M7 tracks for all of them. The SRAM's write data runs down the east strip
 # on M6 and M7 and crosses the middle band to the SRAM's pins, which leaves
 # the west strip's north half to the broadcast. Trees of many loads
 # (scan_en, resets) are left to repair.
 set repeater_cell BUFx12_ASAP7_75t_L
-set repeater_spacing 168.0
+set repeater_spacing 112.0
 set repeater_span 84.0
 set repeater_layers M4-M7
 set repeater_east {u_sequencer.ram_wdata*}
 set repeater_max_loads 40
-# A non-default rule for them (the second M7 width of 0.16 um, twice the
-# spacing) took three or four tracks a net, and global routing then put
-# whole stages on M5.
+# A non-default rule (the second M7 width of 0.16 um at 0.072 um spacing)
+# takes three or four tracks a net. On every repeated net, global routing
+# then put whole stages on M5; on the broadcast alone, detailed routing did
+# not close. The rule is therefore left empty.
 set repeater_rule {}
 # Long parallel nets in the strips and over the tiles lose most of their time
 # to coupling, so setup repair may keep the tracks beside them free.
