@@ -10,6 +10,7 @@ include tools/tools.mk
 include checks.mk
 include flat.mk
 include perf.mk
+include mutants.mk
 
 TILE := build/rtu_tile
 TOP  := build/rtu_top
@@ -240,7 +241,7 @@ ci-early: $(TILE)/place.odb $(TOP)/place.odb
 	signoff run signoff/rtu_top.toml --early $(TOP)/place.def -j 8 --out $(CI_OUT)/rtu_top.early
 
 ci: ci-model ci-function ci-flow tile-balance top-place ci-early ci-floorplan-check \
-    tile-fanout four-state scan-flush-tile scan-flush-top
+    tile-fanout four-state scan-flush-tile scan-flush-top mutant-proofs
 
 # Pictures of the routed levels
 tile-final-image: $(TILE)/final.png
@@ -285,7 +286,7 @@ handoff: tile-views top-views
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := 8
 PROJECT_CHECKS := routed-fanout routed-balance routed-slvt routed-floorplan-check four-state \
-  scan-flush-routed flat-timing perf-check
+  scan-flush-routed flat-timing perf-check mutant-proofs
 
 signoff: tile-views top-final tile-final-image top-final-image
 	@failed=""; \

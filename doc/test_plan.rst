@@ -57,6 +57,54 @@ test_mode           the SRAM's write copy and the bypassed reset synchronizers, 
                     ``scan_en`` at 0
 ==================  =====================================================================
 
+Surviving mutants
+=================
+
+The sign-off mutant runs leave four mutants alive, two in the tile's run and two in the
+top's, numbered below as in their mutant lists. Each one is equivalent to the RTL for
+every value the tile can reach, and ``make mutant-proofs`` proves it with Yosys SAT on a
+miter of the RTL against a mutated copy. The copy is made from the current RTL on every
+run by a substitution that must match exactly once, so a changed line stops the proof
+instead of leaving it behind.
+
+=======  ==============================  ====================================================
+mutant   change                          why it is equivalent
+=======  ==============================  ====================================================
+tile 5   clip constant 45 of axis 0's    Above position 45 every product bit is dropped, so
+         near scale becomes 47           47 gives the same distances as 45.
+tile 21  clip constant 45 of axis 1's    At 44 the product's sign bit is kept and the bits
+         far scale becomes 44            below it are dropped. This changes a result only
+                                         for a far product of exactly -2^33, which needs a
+                                         numerator of -2^21.
+top 0    ``recip_up_step`` inverted in   The change reaches only the near product of a
+         the near step of axis 2         negative numerator. Within the bound that product
+                                         stays at or below 0 either way, and both give a
+                                         near distance of 0.
+top 10   bit 11 of the partial           The bit is set only for a remainder of 2048 or
+         remainder stuck at 0 in the     more, where four times the remainder is at least
+         third step's one-divisor trial  twice the divisor, so the one-divisor trial is
+         of the first divider stage      never taken. This needs the remainder below the
+                                         divisor, which holds when the triple is three times
+                                         the divisor.
+=======  ==============================  ====================================================
+
+The slab proofs feed the RTL's slab and the mutant's into the resolve logic and compare
+the results, with every input free but the numerators, which are held within
+±1,179,648 (2^20 + 2^17, a 21-bit centre less a 14-bit plane in sixteenths). A separate
+proof shows that the normalize stage makes no numerator outside that bound. The divider
+proof feeds both first stages from the normalize stage, so every triple is one that the
+mantissa logic makes.
+
+Each harness is also run where it must fail, and the target checks that it does: the
+bound at 1,179,600, tile 21 and top 0 without the bound, a clip constant of 37, and the
+divider with free fractions and triples. A proof that ends otherwise than expected,
+including a time-out or an elaboration error, fails the target. The run takes about 40
+seconds on four threads and is part of CI and of ``make signoff``.
+
+The proofs cover the slab, resolve, normalize and divider modules. That the tile carries
+their values through its registers unchanged, and keeps only the result of a valid slot,
+is read from the tile's RTL and not proved.
+
 Layout and project scripts
 ==========================
 
