@@ -46,6 +46,8 @@ F04    bench, mutants (top)                 12 of 12 runs pass; 28 of 30 caught,
                                             control; `F04`_
 F05    four-state, scan flush               four-state passes at both reset lengths; every chain  29b47d8
                                             flushes, 2 in the tile, 34 at the top
+F06    bench, coverage, mutants (tile);     tile bench catches survivor 92 (control 20 of 20);    e429301
+       mutant proofs                        the other four survivors proved equivalent; `F06`_
 =====  ===================================  ====================================================  =========
 
 .. _R01: R01_first_synthesis.rst
@@ -59,3 +61,4 @@ F05    four-state, scan flush               four-state passes at both reset leng
 .. _R14: R14_top_repeaters.rst
 .. _F02: F02_mutants.rst
 .. _F04: F04_mutants.rst
+.. _F06: F06_mutant_survivors.rst
