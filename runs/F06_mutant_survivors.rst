@@ -13,7 +13,10 @@ own pins (``tb/rtu_tile_tb.sv``, an extra bench of the tile's sign-off) checks t
 in every cycle, with the latency and every result against the cases' expected values.
 A run of ``signoff run signoff/rtu_tile.toml --only bench,coverage,mutants`` on the files of
 commit bf28a03 caught it (control mutants 20 of 20, was 19 of 20; all 28 of 30). The tile bench
-was also seen to fail on five broken copies of the RTL and on a hang.
+was also seen to fail on five broken copies of the RTL and on a hang. The tile's whole
+sign-off on the layout of commit 5e27747 (the one recorded in ``runs/signoff.csv``) agrees:
+100% of the control mutants, and survivors 5 and 21 alone. By the tile's own bench, which
+is what counts at a release, control stays at 95%.
 
 The other four change no output, and ``make mutant-proofs`` proves it with Yosys SAT on
 the modules involved, each mutant made afresh from the current RTL:
