@@ -92,13 +92,13 @@ set_output_delay {*}$config_outside -min 0 $register_outputs
 
 # Scan chains, north edge
 # The last chain holds the configuration domain and shifts on cfg_clk, every other one on clk. In shift mode the tester
-# gets a quarter of the period each way. In func mode nothing outside drives or samples the scan ports, so like scan_en
-# and test_mode they claim no time outside. The chains pass through the tiles, whose timing views know nothing of
-# scan_en, so the functional mode still times the scan pins to and from the tiles at 909 ps, from and to the ports.
+# gets a quarter of the period each way. In func mode nothing outside drives or samples the scan ports, so they claim
+# a tenth of the period each way for the wire to the pin. The chains pass through the tiles, whose timing views know
+# nothing of scan_en, so the functional mode still times the scan pins to and from the tiles at 909 ps.
 if {$constraint_mode eq "shift"} {
     set scan_share 0.25
 } else {
-    set scan_share 0.0
+    set scan_share 0.10
 }
 set scan_chains [llength [get_ports scan_in*]]
 set core_scan_inputs {}

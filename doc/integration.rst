@@ -36,7 +36,8 @@ ports          budget
 ``res_*``      the stack unit gets 45% of the period (409 ps) after the pin
 ``reg_*``      50% of the ``cfg_clk`` period each way
 ``scan_*``     in shift mode (both clocks at 10 ns) the tester gets 25% each way; in
-               functional mode nothing outside may drive or sample them
+               functional mode nothing outside may use them, and 10% each way is left
+               for the wire to the pin
 =============  =======================================================================
 
 Every port is characterized with a BUFx2 driver and a 5 fF load. Hold is met with a

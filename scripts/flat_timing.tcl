@@ -180,6 +180,18 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no rising edge through a clock gate whose test enable is
+# held at 1, which leaves the shift mode's registers without a clock. The
+# shift sessions therefore leave scan_en free: both the shift path and the
+# functional path through every scan mux are timed at the shift clock,
+# which takes in the shift mode's own paths. scan_en itself stays at 1
+# through the shift, as the constraints' case analysis holds it, so no path
+# starts at it.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
 # Wires missing from the SPEF. The adders' spare outputs (CON, SN) drive
 # nothing and have no wire, so only drivers with a load count.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}

@@ -19,8 +19,8 @@ sdc = ["constraints/rtu_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # scan ports: a quarter of the shift period for the tester; in func mode
-# nothing outside drives or samples them, so like scan_en and test_mode they
-# claim no time outside
+# nothing outside drives or samples them, and they claim a tenth of the
+# period each way for the wire to the pin
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["shift"]
@@ -30,8 +30,8 @@ output_pct = [0, 25]
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_pct = [0, 10]
+output_pct = [0, 10]
 
 # in shift, every other port also leaves at least a quarter of the period outside
 [[timing.port]]

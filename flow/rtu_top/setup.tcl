@@ -20,9 +20,12 @@ set north_pin_layer M5
 set macro_halo 2.0
 set hold_channel 6.0
 set strip_density 0.4
-# The fill gate sits by the fill pins, beside most of what it clocks, so
-# that its enable from fill_valid stays short.
-set north_cells {u_sequencer.ram_wdata* u_sequencer.u_fill_gate.*}
+# The fill ports' registers sit by the fill pins with the fill gate that
+# clocks them, so that the input paths and the gate's enable stay short.
+# At R15 the fill index register stood in the middle band, behind a gated
+# clock from the north band, and missed setup and the port registers'
+# clock window.
+set north_cells {u_sequencer.ram_wdata* u_sequencer.fill_index_held* u_sequencer.fill_pending* u_sequencer.u_fill_gate.*}
 
 # routing and supply
 set signal_layers M2-M7
