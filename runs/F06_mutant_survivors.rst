@@ -1,6 +1,6 @@
-=====================================================
+==========================================
 F06: the mutants that survived R11 and R13
-=====================================================
+==========================================
 
 The tile's sign-off (R11) left three mutants alive and the top's (R13) two. Each was
 worked through from the RTL to find an input that changes an output.

@@ -1,6 +1,6 @@
-=====================================================
+===========================================
 R14: repeater chains on the top's long nets
-=====================================================
+===========================================
 
 Made with ``make top-final`` at 8 threads on commit 5e27747, then ``signoff run
 signoff/rtu_top.toml -j 8 --record``. The tile was made again in the same call, since
