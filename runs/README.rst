@@ -30,6 +30,7 @@ R12    rtu_top    sign-off         \-987      \-28,650   \-97   none      2,633 
 R13    rtu_top    sign-off         \-273      \-35,010   \-24   none      2,560  6,762      53,963   b9f3427, `R13`_
 R14    rtu_top    sign-off         \-157      \-2,917    +0     none      0      6,460      49,423   5e27747, `R14`_
 R15    rtu_top    sign-off         \-222      \-7,923    +7     none      0      6,944      54,403   f46f196, `R15`_
+R16    rtu_top    route            \-218      \-42,146   \-3    none      0      6,622      47,292   cca8782, `R16`_
 =====  =========  ===============  =========  =========  =====  ========  =====  =========  =======  =========================
 
 Function runs, by the sign-off command on the RTL (F01 to F04) and by the project's own
@@ -61,6 +62,7 @@ F06    bench, coverage, mutants (tile);     tile bench catches survivor 92 (cont
 .. _R13: R13_top_coupling.rst
 .. _R14: R14_top_repeaters.rst
 .. _R15: R15_top_bumps.rst
+.. _R16: R16_top_fill_north.rst
 .. _F02: F02_mutants.rst
 .. _F04: F04_mutants.rst
 .. _F06: F06_mutant_survivors.rst

@@ -20,12 +20,12 @@ set north_pin_layer M5
 set macro_halo 2.0
 set hold_channel 6.0
 set strip_density 0.4
-# The fill ports' registers sit by the fill pins with the fill gate that
-# clocks them, so that the input paths and the gate's enable stay short.
-# At R15 the fill index register stood in the middle band, behind a gated
-# clock from the north band, and missed setup and the port registers'
-# clock window.
-set north_cells {u_sequencer.ram_wdata* u_sequencer.fill_index_held* u_sequencer.fill_pending* u_sequencer.u_fill_gate.*}
+# The fill data register and the fill gate sit by the fill pins, so that
+# the data's input paths and the gate's enable stay short. The fill index
+# and valid registers stay in the middle band with the valid flags that
+# they decode into: in the north band (R16) the decoder was spread between
+# the bands and the valid's path to the flags missed by 182 ps.
+set north_cells {u_sequencer.ram_wdata* u_sequencer.u_fill_gate.*}
 
 # routing and supply
 set signal_layers M2-M7

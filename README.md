@@ -73,9 +73,11 @@ Open, each also listed in `signoff/pending` with its figure:
   corner (the group valid and the fill ports), the scan_in ports to the southern tiles,
   and the ray inputs by a few ps; about 7,200 hold buffers go onto the ray inputs in every
   run, because the rank-1 registers are clocked after the mean at FF;
-* the port registers' clock window (58.4 ps at FF, the fill index register) and 21 slew
-  misses, both at the fill index register, which moves to the north band in the next run;
-* the functional budget of the scan ports, now a tenth of the period each way;
+* the port registers' clock window (58.4 ps at FF) and 21 slew misses, both at the fill
+  index register, which the fill gate clocks from the north band; moving the register
+  there spread its decoder and failed worse (R16), so it needs a clock gate of its own;
+* the functional budget of the scan ports, now a tenth of the period each way, which
+  R15 did not yet have;
 * the tap-to-tap skew of the tiles' clock pins (51.6 ps at SS), which needs the plan's
   balanced west tree, and flat timing of the top's own paths;
 * the top's utilization, which the R0 SRAM and the narrow strips hold under 52%.
