@@ -31,6 +31,7 @@ R13    rtu_top    sign-off         \-273      \-35,010   \-24   none      2,560 
 R14    rtu_top    sign-off         \-157      \-2,917    +0     none      0      6,460      49,423   5e27747, `R14`_
 R15    rtu_top    sign-off         \-222      \-7,923    +7     none      0      6,944      54,403   f46f196, `R15`_
 R16    rtu_top    route            \-218      \-42,146   \-3    none      0      6,622      47,292   cca8782, `R16`_
+R17    rtu_top    slack, slew      \-196      \-3,907    \-41   none      \-     7,193      53,483   790dc55, `R17`_
 =====  =========  ===============  =========  =========  =====  ========  =====  =========  =======  =========================
 
 Function runs, by the sign-off command on the RTL (F01 to F04) and by the project's own
@@ -63,6 +64,7 @@ F06    bench, coverage, mutants (tile);     tile bench catches survivor 92 (cont
 .. _R14: R14_top_repeaters.rst
 .. _R15: R15_top_bumps.rst
 .. _R16: R16_top_fill_north.rst
+.. _R17: R17_top_scan_budget.rst
 .. _F02: F02_mutants.rst
 .. _F04: F04_mutants.rst
 .. _F06: F06_mutant_survivors.rst

@@ -29,8 +29,8 @@ figures are the sign-off command's; flow figures are the layout stages' own.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | tile: sign-off setup slack +33 ps; top: -222 ps at SS (178 ends, R15; -157 ps in R14), -36 ps at TT, met at FF | R11 b696c35, R15 f46f196 |
-| hold at SS, TT and FF | met | tile: +10 ps; top: +7.3 ps at FF | R11 b696c35, R15 f46f196 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | tile: sign-off setup slack +33 ps; top: -222 ps at SS (178 ends, R15; -157 ps in R14, -196 ps in R17), -36 ps at TT, met at FF | R11 b696c35, R15 f46f196, R17 790dc55 |
+| hold at SS, TT and FF | met | tile: +10 ps; top: +7.3 ps at FF (R15), -41 ps at SS on the layout of R17 | R11 b696c35, R15 f46f196, R17 790dc55 |
 | flat timing across the hierarchy, func and shift | met at SS and FF | func setup -208.7 ps at SS, hold +10.1 ps at FF; shift sessions now run | R15 f46f196 |
 | tap-to-tap skew of the tiles' clock pins | at most 20 ps at SS and FF | 51.6 ps at SS, 40.0 ps at FF | R15 f46f196 |
 | port registers' clock window | 5% of the period around the mean | 58.4 ps at FF (8 registers over) | R15 f46f196 |
@@ -69,7 +69,8 @@ equivalent (F06).
 
 Open, each also listed in `signoff/pending` with its figure:
 
-* the top's setup timing at SS (R15): input paths that hold repair padded for the fast
+* the top's timing: hold at the layout of the current commit (-41 ps at SS on scan links,
+  R17, judged for slack and slew only), which R15 met, and setup at SS (R15): input paths that hold repair padded for the fast
   corner (the group valid and the fill ports), the scan_in ports to the southern tiles,
   and the ray inputs by a few ps; about 7,200 hold buffers go onto the ray inputs in every
   run, because the rank-1 registers are clocked after the mean at FF;
@@ -88,8 +89,8 @@ Open, each also listed in `signoff/pending` with its figure:
                        # tile and top through placement, equivalence, early sign-off,
                        # floorplan, fanout, four-state and scan flush checks, and the
                        # proofs of the equivalent mutants
-                       # (10 minutes on a fresh clone with an empty HOME at commit
-                       # 8ee0c01, passing; the tile is now routed on the way)
+                       # (11 minutes on a fresh clone with an empty HOME at commit
+                       # 790dc55, passing)
     make               # both levels from their sources to GDS, in build/
     make signoff       # the same, then the whole sign-off run of the tile and of the
                        # top and the project's checks on the routed design; it runs
