@@ -23,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 114.21 by 56.16 um
+[[goal]]
+figure = "die_area_um2"
+max = 6414.1

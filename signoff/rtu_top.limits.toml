@@ -64,11 +64,16 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
-# lane count: 16 planned, 12 to 16 accepted
+# lane count: 16 planned, 12 to 16 accepted, 16 chosen at the first synthesis
 [[goal]]
 figure = "bench_lanes"
-min = 12
+min = 16
 max = 16
+
+# outline fixed at RTL freeze: 125.17 by 991.44 um, about 1:8
+[[goal]]
+figure = "die_area_um2"
+max = 124101
 
 # one pair per lane per cycle, less the matrix fill cycles
 [[goal]]
