@@ -4,7 +4,10 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and had only
 the requirements and the plan. They worked concrete cases through it and reported the
-faults they could show. A second reading later added the cases SR-1 to SR-5. Each row
+faults they could show. A second reading later added the cases SR-1 to SR-5, and a third,
+of the changes made for timing closure (the group valid qualified at rank 2, the fill
+index register's own clock gate, the scan pins beside their chains, the designed clock
+trees and the port-register schedule), added CR-1 to CR-10. Each row
 gives the failing case, its severity, what was changed, and the test or run that covers
 it. Bench runs are named by their plusargs (``test=arith``), model tests by their class.
 
@@ -144,3 +147,83 @@ it. Bench runs are named by their plusargs (``test=arith``), model tests by thei
      - A second balanced tree along the east strip, fed from the root through the middle
        band and matched to the west taps; its space is kept in the east strip.
      - the top's clock tree report (not built yet)
+   * - CR-1
+     - The plan would clock rank 1 ahead of the mean so that the ray inputs meet hold
+       without buffers. Rank 1 holds 3,184 of the 3,859 port registers and so sets the
+       mean: with the egress registers 45.5 ps late it leads by 7.3 ps at most, and in
+       R15 it was not late at FF (336.8 ps against a mean of 336.9 ps). Each ray input
+       needs about 50 ps at FF, most of it the 5% derate on some 320 ps of clock path
+       that it does not share with the register its delay counts from.
+     - high
+     - The schedule stays centred and hold repair keeps its input buffers. The kit's
+       delay cells were tried in their place and took as many cells, with slower
+       crossing paths (R18 record).
+     - hold-buffer counts in the run records; sign-off hold at FF
+   * - CR-2
+     - Egress registers clocked late: tile-to-egress hold had +7.3 ps at FF in R15, so a
+       lag over 7 ps fails it, while output hold on ``res_*`` already met by 28 ps.
+     - high
+     - No egress lag. The east leaf of lane ``i`` is clocked no later than its west tap.
+     - sign-off hold at FF; flat timing hold at FF
+   * - CR-3
+     - "Hang on a branch of the root" gives the middle band's port registers, the north
+       band's fill registers and the SRAM no arrival, and a short branch would clock them
+       some 200 ps before the taps, far outside the port registers' window.
+     - medium
+     - Every branch that carries port registers ends in a leaf matched to the taps, and
+       the SRAM's arrival is stated in the specification.
+     - sign-off ``clocks`` check (port registers) at SS, TT and FF
+   * - CR-4
+     - The west and east trees share only the root, so tile-to-egress paths lose the
+       credit of a shared clock path, and the 20 ps tap target had no sign.
+     - medium
+     - The east leaf of each lane is no later than the west tap and at most about 15 ps
+       earlier.
+     - the top's clock structure report; flat timing hold at FF
+   * - CR-5
+     - The tile's insertion delay scales from SS to FF unlike the top's buffers, so an
+       early drive of the tile pins can be matched at one corner only.
+     - low
+     - Matched at SS, with TT and FF reported.
+     - the top's clock structure report at SS, TT and FF
+   * - CR-6
+     - No routing space was planned for the clock trunks. In a trial of the designed tree
+       the north half of the west trunk routed on M5, beside the broadcast on M7, and the
+       south half on M7, so the taps matched to 4 ps at the tree stage drifted 49 ps apart
+       at global route.
+     - medium
+     - The trunk and tap nets keep to one layer set north and south.
+     - the top's clock structure report at global route
+   * - CR-7
+     - With its own clock gate in the middle band, the fill index register loses the late
+       capture of the north gate, and its gate's enable comes 470 um from ``fill_valid``
+       inside the 50% input budget.
+     - medium
+     - Kept, since the index register must stay beside the valid-flag decoder (R16
+       spread the decoder between the bands). The input path is judged at SS in each
+       run.
+     - sign-off setup at SS on ``fill_*``; ``test=fill_hazards``, ``test=unfilled``
+   * - CR-8
+     - Chain 32 holds the fill data register in the north band, so with both its pins at
+       the middle band it needs two links of about 450 um.
+     - low
+     - Chain 32 takes the north band first, from its scan input at the band's north end,
+       and finishes at the band's south-west corner beside its scan output.
+     - the project's floorplan check (chain ends); the scan flush of all chains
+   * - CR-9
+     - The plan put chain 33 and the register port in the north band, but the register
+       port sits in the middle band. Moved north in a trial, the request fields it holds
+       for the core ran 450 um to the counters and missed their bound of one core period
+       by 855 ps.
+     - medium
+     - The register port stays in the middle band and chain 33's pins are on the band's
+       west edge beside it.
+     - the project's floorplan check (pin sides); the scan flush of all chains
+   * - CR-10
+     - The integration notes still placed every scan pin on the north edge and did not
+       say that a scan port in functional mode keeps a tenth of the period outside.
+     - low
+     - The integration notes and the interface description give the new pin plan and the
+       scan ports' functional budget.
+     - the project's floorplan check (pin sides)
+

@@ -19,8 +19,13 @@ Placement in the core
 The macro is a tall rectangle of about 1:8. The ray-node pins are on the west edge, each
 lane's pins beside its own tile, so the traversal scheduler sits to the west. The
 results leave on the east edge, lane by lane, toward the stack unit. The matrix fill
-pins are on the west edge at the north end, and the register port and the test pins on
-the north edge. ``clk`` and ``rst_n`` enter at the middle of the west edge.
+pins are on the west edge at the north end, and the register port, ``scan_en`` and
+``test_mode`` on the north edge. ``clk`` and
+``rst_n`` enter at the middle of the west edge. The other scan pins sit beside their
+chains. Lane ``i``'s two scan inputs and ``scan_out[2i]`` are on the west edge beside its
+tile and ``scan_out[2i+1]`` on the east edge, and the pins of the core and configuration
+chains are on the west edge at the middle band. The interface description (*Archerfish-RTU interface*, section
+Scan chains) lists them.
 
 Clocks and budgets
 ==================

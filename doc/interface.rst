@@ -29,6 +29,21 @@ scan_in         in   2*LANES+2       scan chain inputs
 scan_out        out  2*LANES+2       scan chain outputs
 ==============  ===  ==============  ====================================================
 
+Scan chains
+-----------
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]`` and keeps to one clock. The pin
+columns give the macro's edge and where along it the pin lies.
+
+========  =====================================================  ===================  ===================
+chain     contents                                               scan_in              scan_out
+========  =====================================================  ===================  ===================
+``2i``    tile ``i``'s chain 0, then lane ``i``'s ingress ranks  west, beside tile i  west, beside tile i
+``2i+1``  tile ``i``'s chain 1, then lane ``i``'s egress flops   west, beside tile i  east, beside tile i
+32        the rest of the core domain (``clk``)                  west, middle band    west, middle band
+33        the configuration domain (``cfg_clk``)                 west, middle band    west, middle band
+========  =====================================================  ===================  ===================
+
 Ray-node input (``clk``)
 ------------------------
 

@@ -145,9 +145,11 @@ travel separate paths and meet at the tile's first register at edge 3.
 ======  ====================================================  ===================================
 edge    matrix path                                           lane path
 ======  ====================================================  ===================================
-1       the sequencer samples ``ray_valid`` and               ingress rank 1 in the west strip
-        ``ray_instance``                                      samples the lane
-2       the SRAM samples the address, the valid flag is read  rank 2 holds the lane
+1       the sequencer samples ``ray_valid`` (as the group     ingress rank 1 in the west strip
+        valid) and ``ray_instance``                           samples the lane and marks it
+                                                              pending on ``ray_lane_valid``
+2       the SRAM samples the address, the valid flag is read  rank 2 takes a pending lane when
+                                                              the group valid is set
 3       every tile's matrix register samples the SRAM output  R1 samples the aligned origin,
         through decompress and the trunk                      direction and plane sums
 4-11                                                          R2 to R9 in the tile
@@ -158,6 +160,16 @@ A group sampled at edge ``n`` is returned on ``res_*`` after edge ``n + 11`` and
 by the stack unit at edge ``n + 12``. The latency is 12 cycles for every pair, within the
 specification's bound of 20. A group can be taken every cycle, so at full load the unit
 returns 16 pairs a cycle, less the cycles that matrix fills take.
+
+``ray_valid`` is registered once, beside its pin in the middle band, and only this group
+valid is sent along the column. Rank 1 of each lane looks at its own ``ray_lane_valid``
+alone, and rank 2 loads the lane and sets ``lane_valid`` when the lane was pending and the
+group valid is set. The PAIRS count takes the same condition at edge 2, which gives the
+lag in the interface description. In run R15, ``ray_valid`` went straight to every lane's
+rank 1, up to about 500 um from its pin, and missed setup at SS by 222 ps inside its 40%
+input budget. The group valid has a whole cycle for that distance. Rank 1 also loads a
+lane whose ``ray_valid`` was 0, and that data is never passed on, since rank 2 stays
+closed for it.
 
 The align step is the one thin step. It runs from rank 2 into R1, so the wait for the SRAM
 is spent in the top's second rank and never inside the tile.
@@ -290,6 +302,12 @@ top drives each tile's clock pin early by the tile's insertion delay, so the top
 tile's registers meet at the same arrival. Tap-to-tap skew is held to 20 ps at SS and FF,
 and the port registers to 45 ps (5% of the period) around the mean.
 
+The fill data register and its clock gate sit in the north band by the fill pins. The fill
+index register stays in the middle band beside the valid flags that it decodes into, and
+has a clock gate of its own there, enabled by ``fill_valid`` like the north one. In run
+R15 both registers shared the north gate, 470 um from the index register, which was then
+clocked 58.4 ps from the mean at FF.
+
 Timing budgets
 ==============
 
@@ -331,8 +349,12 @@ clock-domain synchronizers stay off the chains. Each tile has two chains, ``scan
 to ``scan_out[1:0]``. At the top, chain ``2i`` runs through tile ``i``'s chain 0 and then
 lane ``i``'s ingress registers, and chain ``2i+1`` through tile ``i``'s chain 1 and then
 lane ``i``'s egress registers. Every tile's ``scan_in`` pins are therefore driven straight
-from the top's ``scan_in`` ports, as the RTL connects them. The last two chains hold the central core-domain logic and the configuration
-domain, so no chain mixes clocks and no lockup latch is needed. Each register group has a
+from the top's ``scan_in`` ports, as the RTL connects them. Chain 32 holds the central
+core-domain logic and chain 33 the configuration domain, so no chain mixes clocks and no
+lockup latch is needed. Every chain but chain 33 finishes beside its ``scan_out`` pin
+(see Floorplan). The lane chains run through their strip towards its south-west corner,
+and chain 32 takes the fill data register in the north band first and then comes back
+down through the middle band to the band's south-west corner. Each register group has a
 clock gate behind ``rtu_clock_gate``, enabled by that group's valid, with ``scan_en`` as
 its test enable. ``scan_en`` has a buffer tree.
 
@@ -344,15 +366,16 @@ south, eight above and eight below a middle band.
 
 .. code-block:: text
 
-        north edge: reg_ ports (cfg_clk), test ports
+        north edge: reg_ ports (cfg_clk), scan_en, test_mode
      +--------------------------------------------------+
-     | fill ingress (NW corner)    register port        |
+     | fill ingress (NW corner)                         |
      |W |  tile 0                                   | E |
      |  |  ...                                      |   |
      |  |  tile 7                                   |   |
      |  +-------------------------------------------+   |
      |   middle band: SRAM (R0), decompress,            |
-     |   sequencer, valid flags, clock root             |
+     |   sequencer, valid flags, register port, clock   |
+     |   root                                           |
      |  +-------------------------------------------+   |
      |  |  tile 8                                   |   |
      |  |  ...                                      |   |
@@ -367,14 +390,40 @@ registers in the east strip beside the same tile. Inside the tile the stages run
 east. The matrix enters each tile on its west edge, beside the lane inputs, so both
 operands of the rotate arrive where the align and rotate logic sit.
 
+The scan pins sit beside their chains, because in functional mode a scan port keeps only a
+tenth of the period outside the macro (see the integration notes, *Archerfish-RTU
+integration*, section Clocks and budgets), and a wire from the north edge to a southern
+tile does not fit in the rest. The pins of lane ``i`` are placed as follows:
+
+===================  ==========  ====================================================
+pin                  edge        position
+===================  ==========  ====================================================
+``scan_in[2i]``      west        on the track of tile ``i``'s ``scan_in[0]``
+``scan_in[2i+1]``    west        on the track of tile ``i``'s ``scan_in[1]``
+``scan_out[2i]``     west        at the lane's south end, where chain ``2i`` finishes
+``scan_out[2i+1]``   east        at the lane's south end, where chain ``2i+1`` finishes
+===================  ==========  ====================================================
+
+The tile's scan inputs are on its west edge about 28.1 and 28.3 um above its south edge,
+between the ray pins, which keep their order and spacing. A lane's scan input must lie
+within 0.5 um of its tile pin's height, so its wire runs straight across the west strip.
+``scan_in[32]`` and ``scan_out[32]`` are on the west edge of the middle band, at its north
+and south ends. The register port sits in the middle band beside the register file, so
+that the request fields it holds for the core reach the counters within their bound of
+one core period, and ``scan_in[33]`` and ``scan_out[33]`` are on the band's west edge
+beside it. ``scan_en`` and ``test_mode`` stay on the north edge with the ``reg_*`` pins.
+The last flop of every chain but chain 33 must lie within half a tile's height (28 um) of
+its ``scan_out`` pin.
+
 Every net that runs along the column has a chain of strong buffers (BUFx12) in a strip,
 one beside the driver and then one every two tiles (112 um), each driving the loads up
 to the next. The matrix broadcast leaves decompress in the middle band and runs north
 and south on M6 and M7 over the west strip and the tiles' west edges. The SRAM's write
 data runs from the north band down the east strip on M6 and M7 and crosses the middle
 band to the SRAM's pins, which leaves the west strip's M7 tracks to the broadcast. The
-nets from input ports (scan, fill control and group valid) also keep to M6 and M7, and
-the other long nets to M4 to M7. A chain and its nets are not changed by timing repair.
+nets from input ports (scan and fill control) also keep to M6 and M7, and the other long
+nets, the registered group valid among them, to M4 to M7. A chain and its nets are not
+changed by timing repair.
 
 The SRAM stands in orientation R0. Its bit cells' fins and gates must keep the kit's
 directions, so a quarter turn is not allowed even though the abstract would route. At R0
@@ -400,10 +449,43 @@ utilization is its own cells and the SRAM over the core area less the tile footp
 measured against 52%. Tiles abut or leave channels no wider than taps and the grid need,
 and never wider than 10 um.
 
-The RTL is frozen at commit 837c62f, the RTL of every routed run. A later change to it
-needs a reason from a report, a review or a failing test. At that RTL the routed top's
+In a column of abutting tiles the free area is the middle band across the die, the two
+strips beside the tiles and the north band. With strip widths w and e and band heights
+b and n, in um, it is ``16 x 56.16 x (w + e) + (b + n) x (114.21 + w + e)``. Each part
+has a least size. The middle band holds the SRAM's 84 um in whole steps of eight rows
+(2.16 um), so it is 86.40 um with a halo of 1.2 um and 84.24 um with none. The west strip
+holds the ingress ranks and the hold buffers of the ray inputs, and it already fills
+82.5% of its rows in the routed R17 top, so it keeps its width. The east strip needs rows
+as wide as a tap and the widest egress flop (SDFHx2), 1.51 um, and the ten sites cut
+along the tile, 2.05 um in all. The north band keeps its two steps (4.32 um), because in one
+step the hold buffers of its input ports leave the fill data register too few rows. The
+table takes the cells and the SRAM of the routed R17 top (7,193 um2 and 1,404 um2) and
+the share of each part's rows that its cells take in R17.
+
+===============  ==================  ============  ====================
+part             R17                 least         least, no margins
+===============  ==================  ============  ====================
+west strip       8.37 um (82.5%)     8.37 um       7.02 um (100%)
+east strip       2.59 um (32.7%)     2.05 um       2.05 um
+middle band      88.56 um (6.5%)     86.40 um      84.24 um
+north band       4.32 um (33.3%)     4.32 um       none
+free area        21,476 um2          20,671 um2    18,537 um2
+utilization      40.0%               41.6%         46.4%
+===============  ==================  ============  ====================
+
+The last column fills the west strip to its last row, sets the SRAM against the tiles
+and takes the pins off the north edge, and even that falls short of 52%, which would
+need a free area of 16,534 um2. The middle band sets the bound. At 84.24 by 123.28 um
+it takes 10,385 um2, where R17 has only 615 um2 of cells beside the SRAM, and it leaves
+6,149 um2 for the strips against the 6,409 um2 of cells that they hold. With the SRAM
+at R0 the top's utilization therefore stays near 42%, and 52% is out of reach. The flow
+keeps R17's sizes. Trials of the least sizes (run R19) routed at 39.4% to 40.8%, because
+the area of the hold buffers moves more from run to run than the free area does.
+
+The RTL was frozen at commit 837c62f, the RTL of every routed run up to R17. A later
+change to it needs a reason from a report, a review or a failing test. The group valid
+qualified at rank 2 and the fill index register's own clock gate are such changes, each
+with its reason from run R15 under Pipeline and latency and Clocking. At that RTL the routed top's
 outline is 125.17 by 991.44 um (124,101 um2, an aspect of 1:7.9), set by the tile
 (114.21 by 56.16 um), the two strips, the SRAM's 88 um band and the north band. That
-outline is the target on die_area_um2. At 52% utilization the top's own cells and the
-SRAM (4,491 um2 placed and 1,404 um2) would take an outline of about 113,960 um2,
-which leaves too little height for the SRAM at R0, so the utilization stays open.
+outline is the target on die_area_um2, and a smaller one meets it.

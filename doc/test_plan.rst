@@ -39,23 +39,56 @@ run                 what it covers
 ==================  =====================================================================
 workload            full groups every cycle except one fill every 64 cycles; prints the
                     throughput figures
-instance_switch     a new instance every cycle (DR-1)
+instance_switch     a new instance every cycle (DR-1), then every lane valid with
+                    ``ray_valid`` at 0 and other pairs on the lanes, just before, between
+                    and after groups of partial masks and on a fill edge: none of it may
+                    return a result, count or change a neighbouring group's results
 fill_hazards        fill and group in one cycle, group after a fill to the same index,
                     against the model's sequencing
-unfilled            a group on an unfilled instance (DR-6)
+unfilled            a group on an unfilled instance (DR-6); on entries never filled since
+                    the reset, a fill and groups on its entry one and two edges later, a
+                    group the edge before a fill, and back-to-back fills to two entries,
+                    with STATUS and UNFILLED read after each; a fill at edge k + 3 of a
+                    core reset asserted at edge k, whose entry then reads as unfilled
 arith               the directed arithmetic cases (DR-2, DR-3, DR-7, DR-8, SR-1, SR-2) and
                     2,247 boundary pairs: scale and narrowing shifter edges, boxes behind
                     the origin, aligned-origin range ends and divider mantissas
 reg_reset           ``rst_n`` pulsed at each phase of a read and a write (DR-4), and a
                     request raised as soon as ``reg_ack`` falls (SR-3)
 core_reset          the core reset alone in mid-traffic and the first group after it
-                    (DR-5)
+                    (DR-5); releases with pairs on several lanes at every edge from k + 1,
+                    those at k + 3 ignored and those at k + 4 accepted, in three mask
+                    patterns (one with a fill at k + 3), and every register read after
+                    each release without a clear
 cfg_reset           the configuration reset alone in mid-access and mid-traffic
-registers           every register, the counters against the traffic sent
-random (seeds 1,2)  random groups, fills, lane masks and idle cycles
+registers           every register, the counters against the traffic sent, and the
+                    counter lags (below)
+random (seeds 1,2)  random groups, fills, lane masks and idle cycles, every idle cycle
+                    with all lanes valid and other pairs on them
 test_mode           the SRAM's write copy and the bypassed reset synchronizers, with
                     ``scan_en`` at 0
 ==================  =====================================================================
+
+A read returns the counters as they stand at the core edge where the access is performed,
+and the interface does not give that edge, because it depends on the phase between the
+clocks. The absolute lag of a counter can therefore only be bounded at the ports. In the
+registers run every counter read under traffic must lie between its count at the last
+core edge before ``reg_req`` rose and its count at the last core edge before ``reg_ack``
+rose, each taken at the counter's lag. In that run the window is 19 to 20 core edges
+wide, so an error of a few edges that moves every counter alike is not seen.
+
+The lags of the counters against each other are checked exactly. A stop or a clear
+written to CONTROL acts on all six counters at one edge, so after such a write under
+traffic one edge must explain all six counters at their own lags, and that edge must lie
+inside the write's handshake. Since HITS lags GROUPS by twelve edges, a stop also shows
+that the count enable is applied where each counter changes and not where its event was
+seen. The run makes four writes: a stop and a clear under a group with a colliding fill
+on every edge, and a stop and a clear where the groups give way to a fill on every edge
+once the request has risen. For each write the bench works out which counters it would
+have caught with a lag one edge longer or shorter, and it fails unless every counter has
+been caught both ways. The STATUS bits are not gated by the count enable, so no write gives
+them an edge in common with the counters, and their lag is checked only by the reads after
+the traffic has drained.
 
 Surviving mutants
 =================

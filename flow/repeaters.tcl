@@ -94,6 +94,30 @@ proc chain_stops {loads driver_y spacing} {
   return $stops
 }
 
+# Drivers of the nets that global placement left north or south of the
+# macro's height go back beside its west edge. Two decompress gates of the
+# broadcast came out of placement 200 um south of the middle band, where a
+# lane strip's region then took them.
+proc pull_drivers_to_macro {nets macro_name} {
+  set block [ord::get_db_block]
+  set box [[$block findInst $macro_name] getBBox]
+  set pulled 0
+  foreach net $nets {
+    set driver [[$block findNet [get_full_name $net]] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    if {$y < [$box yMin] || $y > [$box yMax]} {
+      set x [expr {[$box xMin] - 2 * [[$inst getMaster] getWidth]}]
+      $inst setLocation $x [expr {min(max($y, [$box yMin]), [$box yMax])}]
+      incr pulled
+    }
+  }
+  puts "placement: $pulled drivers pulled beside $macro_name"
+}
+
 proc new_buffer {cell pins x y name} {
   set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
     -buffer_name ${name}_repeater -net_name ${name}_repeated]

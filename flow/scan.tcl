@@ -107,16 +107,18 @@ proc inst_centre {inst} {
 }
 
 # Order flops along columns of the given width, up one column and down the
-# next from the west, or along rows of that height from the south
-proc serpentine {flops width {along columns}} {
+# next from the west, or along rows of that height from the south. Columns
+# are counted from the origin, in microns.
+proc serpentine {flops width {along columns} {origin 0.0}} {
   set width_dbu [ord::microns_to_dbu $width]
+  set origin_dbu [ord::microns_to_dbu $origin]
   set keyed {}
   foreach inst $flops {
     lassign [inst_centre $inst] x y
     if {$along eq "rows"} {
       lassign [list $y $x] x y
     }
-    set column [expr {$x / $width_dbu}]
+    set column [expr {($x - $origin_dbu) / $width_dbu}]
     set key [expr {$column % 2 ? -$y : $y}]
     lappend keyed [list $column $key [$inst getName] $inst]
   }
@@ -171,6 +173,22 @@ proc stitch_chain {scan_in scan_out links} {
   set end [$port getBBox]
   $buffer setLocation [$end xCenter] [expr {[$end yCenter] - [[$buffer getMaster] getHeight]}]
   $buffer setPlacementStatus PLACED
+
+  # The buffer joins the region at its pin, if there is one. Without it,
+  # global placement moved the core chain's buffer from the middle band
+  # 170 um south, into a lane's strip.
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[$box xMin] <= [$end xCenter] && [$end xCenter] <= [$box xMax]
+          && [$box yMin] <= [$end yCenter] && [$end yCenter] <= [$box yMax]} {
+        $region addInst $buffer
+        break
+      }
+    }
+    if {[$buffer getRegion] ne "NULL"} {
+      break
+    }
+  }
   [$buffer findITerm A] connect $previous
   set net [odb::dbNet_create $block ${name}net]
   [$buffer findITerm Y] connect $net
@@ -272,11 +290,27 @@ proc clock_port {inst} {
   return ""
 }
 
+# A serpentine taken backwards from its far end, so that it finishes at the
+# south-west corner of its group of flops
+proc serpentine_to_corner {flops width along} {
+  set low {}
+  foreach inst $flops {
+    set centre [lindex [inst_centre $inst] [expr {$along eq "rows"}]]
+    if {$low eq "" || $centre < $low} {
+      set low $centre
+    }
+  }
+  return [lreverse [serpentine $flops $width $along [ord::dbu_to_microns $low]]]
+}
+
 # Top: chain 2i runs through tile i's chain 0, then lane i's ingress ranks,
 # and chain 2i+1 through tile i's chain 1, then lane i's egress flops. The
-# tiles come first so that their scan_in pins stay on the ports, as in the RTL. The last
-# two hold the rest of the core domain and the configuration domain, which
-# lie in the bands, so they run along rows.
+# tiles come first so that their scan_in pins stay on the ports, as in the
+# RTL. The last two hold the rest of the core domain and the configuration
+# domain, which lie in the bands, so they run along rows. The strip and
+# core chains finish at their south-west corner, beside their scan_out pins.
+# The core chain therefore takes the fill data register in the north band
+# first and comes back down to the middle band.
 proc plan_scan_chains_rtu_top {column_width} {
   set lanes [llength [insts_of_master rtu_tile]]
   set central {}
@@ -295,12 +329,12 @@ proc plan_scan_chains_rtu_top {column_width} {
   }
   foreach tile [insts_of_master rtu_tile] {
     set lane [lane_of [$tile getName]]
-    dict set chains [expr {2 * $lane}] [concat \
-      [list [list $tile scan_in\[0\] scan_out\[0\]]] [flop_links [serpentine $strip(ingress,$lane) $column_width]]]
-    dict set chains [expr {2 * $lane + 1}] [concat \
-      [list [list $tile scan_in\[1\] scan_out\[1\]]] [flop_links [serpentine $strip(egress,$lane) $column_width]]]
+    dict set chains [expr {2 * $lane}] [concat [list [list $tile scan_in\[0\] scan_out\[0\]]] \
+      [flop_links [serpentine_to_corner $strip(ingress,$lane) $column_width columns]]]
+    dict set chains [expr {2 * $lane + 1}] [concat [list [list $tile scan_in\[1\] scan_out\[1\]]] \
+      [flop_links [serpentine_to_corner $strip(egress,$lane) $column_width columns]]]
   }
-  dict set chains [expr {2 * $lanes}] [flop_links [serpentine $central $column_width rows]]
+  dict set chains [expr {2 * $lanes}] [flop_links [serpentine_to_corner $central $column_width rows]]
   dict set chains [expr {2 * $lanes + 1}] [flop_links [serpentine $config $column_width rows]]
   return $chains
 }

@@ -1,13 +1,15 @@
 // West-strip input ranks of one lane.
 // Rank 1 captures the pair at edge 1 and rank 2 holds it at edge 2 while the
 // matrix cache is read, so the pair reaches the tile's align logic together
-// with the matrix. Each data rank sits behind its own clock gate, opened by
-// the valid bit it is about to capture.
+// with the matrix. Rank 1 sees only the lane's own valid pin and marks the
+// pair pending, and rank 2 qualifies it with the group valid that the
+// sequencer registers beside the ray_valid pin. Each data rank sits behind
+// its own clock gate.
 module rtu_lane_ingress (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        ray_valid,
+  input  logic        group_valid,
   input  logic        ray_lane_valid,
   input  logic [35:0] ray_origin,
   input  logic [5:0]  ray_origin_exp,
@@ -17,7 +19,7 @@ module rtu_lane_ingress (
   input  logic [35:0] ray_box_lo,
   input  logic [35:0] ray_box_hi,
   input  logic [17:0] ray_tag,
-  output logic        pair_valid,
+  output logic        lane_pending,
   output logic        lane_valid,
   output logic [35:0] lane_origin,
   output logic [5:0]  lane_origin_exp,
@@ -48,18 +50,19 @@ module rtu_lane_ingress (
   end
 
   // rank 1
-  assign pair_accept = ray_valid & ray_lane_valid;
-
   always_ff @(posedge clk) begin
     if (!rst_local_n)
-      pair_valid <= 1'b0;
+      lane_pending <= 1'b0;
     else
-      pair_valid <= pair_accept;
+      lane_pending <= ray_lane_valid;
   end
 
+  // Rank 1 also loads when ray_lane_valid comes without ray_valid. That data
+  // is never used, because group_valid from the same edge is then 0 and rank
+  // 2 stays closed.
   rtu_clock_gate u_rank1_gate (
     .clk         (clk),
-    .enable      (pair_accept),
+    .enable      (ray_lane_valid),
     .scan_enable (scan_en),
     .gated_clk   (rank1_clk)
   );
@@ -76,16 +79,18 @@ module rtu_lane_ingress (
   end
 
   // rank 2
+  assign pair_accept = lane_pending & group_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_local_n)
       lane_valid <= 1'b0;
     else
-      lane_valid <= pair_valid;
+      lane_valid <= pair_accept;
   end
 
   rtu_clock_gate u_rank2_gate (
     .clk         (clk),
-    .enable      (pair_valid),
+    .enable      (pair_accept),
     .scan_enable (scan_en),
     .gated_clk   (rank2_clk)
   );

@@ -1,10 +1,11 @@
 // Group and fill sequencer of the matrix cache.
 // Groups and fills are captured at edge 1 and share the cache's single port
 // at edge 2: a group reads its instance, a fill writes its entry, and a fill
-// that meets a group at the same edge is dropped. The 256 valid flags mark
-// the entries written since reset, and a group whose entry is not valid is
-// sent to the tiles as unfilled. Event pulses for the status register and
-// the counters are registered at edge 2.
+// that meets a group at the same edge is dropped. The registered group valid
+// also goes to every lane's rank 2, which qualifies the lane's pending pair
+// with it. The 256 valid flags mark the entries written since reset, and a
+// group whose entry is not valid is sent to the tiles as unfilled. Event
+// pulses for the status register and the counters are registered at edge 2.
 module rtu_sequencer #(
   parameter int LANES = 16,
   parameter int COUNT_WIDTH = 5
@@ -17,7 +18,8 @@ module rtu_sequencer #(
   input  logic                   fill_valid,
   input  logic [7:0]             fill_index,
   input  logic [127:0]           fill_data,
-  input  logic [LANES-1:0]       pair_valid,
+  input  logic [LANES-1:0]       lane_pending,
+  output logic                   group_valid,
   output logic                   ram_ce,
   output logic                   ram_we,
   output logic [7:0]             ram_addr,
@@ -30,11 +32,11 @@ module rtu_sequencer #(
 );
 
   logic                   rst_local_n;
-  logic                   group_valid;
   logic                   group_clk;
   logic [7:0]             group_instance;
   logic                   fill_pending;
   logic                   fill_clk;
+  logic                   index_clk;
   logic [7:0]             fill_index_held;
   logic                   fill_write;
   logic                   collision;
@@ -77,8 +79,21 @@ module rtu_sequencer #(
   );
 
   always_ff @(posedge fill_clk) begin
-    fill_index_held <= fill_index;
     ram_wdata <= fill_data;
+  end
+
+  // The index register takes its clock from a gate of its own in the middle
+  // band. The fill gate stays with the data register in the north band, too
+  // far away to clock the index inside the port-register window.
+  rtu_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (fill_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    fill_index_held <= fill_index;
   end
 
   // cache port
@@ -103,13 +118,13 @@ module rtu_sequencer #(
       unfilled <= group_valid & ~entry_valid[group_instance];
   end
 
-  // The lanes' valid bits come from the whole column, so they are registered here
-  // before the count, and PAIRS lags GROUPS by a cycle.
+  // The lanes' pending bits come from the whole column, so the accepted pairs
+  // are registered here before the count, and PAIRS lags GROUPS by a cycle.
   always_ff @(posedge clk) begin
     if (!rst_local_n)
       pair_valid_held <= '0;
     else
-      pair_valid_held <= pair_valid;
+      pair_valid_held <= lane_pending & {LANES{group_valid}};
   end
 
   // event pulses

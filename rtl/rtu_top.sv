@@ -45,7 +45,8 @@ module rtu_top #(
 
   logic                   core_rst_n;
   logic                   cfg_sync_rst_n;
-  logic [LANES-1:0]       pair_valid;
+  logic                   group_valid;
+  logic [LANES-1:0]       lane_pending;
   logic                   ram_ce;
   logic                   ram_we;
   logic [7:0]             ram_addr;
@@ -90,7 +91,8 @@ module rtu_top #(
     .fill_valid      (fill_valid),
     .fill_index      (fill_index),
     .fill_data       (fill_data),
-    .pair_valid      (pair_valid),
+    .lane_pending    (lane_pending),
+    .group_valid     (group_valid),
     .ram_ce          (ram_ce),
     .ram_we          (ram_we),
     .ram_addr        (ram_addr),
@@ -140,7 +142,7 @@ module rtu_top #(
       .clk             (clk),
       .rst_n           (core_rst_n),
       .scan_en         (scan_en),
-      .ray_valid       (ray_valid),
+      .group_valid     (group_valid),
       .ray_lane_valid  (ray_lane_valid[i]),
       .ray_origin      (ray_origin[36*i+:36]),
       .ray_origin_exp  (ray_origin_exp[6*i+:6]),
@@ -150,7 +152,7 @@ module rtu_top #(
       .ray_box_lo      (ray_box_lo[36*i+:36]),
       .ray_box_hi      (ray_box_hi[36*i+:36]),
       .ray_tag         (ray_tag[18*i+:18]),
-      .pair_valid      (pair_valid[i]),
+      .lane_pending    (lane_pending[i]),
       .lane_valid      (lane_valid),
       .lane_origin     (lane_origin),
       .lane_origin_exp (lane_origin_exp),

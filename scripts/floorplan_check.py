@@ -18,6 +18,17 @@ TOP_LANE_PORTS = {
 }
 ROW_HEIGHT = 0.27
 
+# Scan chains of the top: two a lane, then the core chain of the middle band
+# and the configuration chain
+CORE_CHAIN = 2 * LANES
+CONFIG_CHAIN = 2 * LANES + 1
+
+# A lane's scan input lies within 0.5 um of the height of its tile's own
+# scan input, and a chain's last flop within half a tile's height of its
+# scan_out pin (Archerfish-RTU specification, "Floorplan").
+SCAN_PIN_SLACK = 0.5
+SCAN_END_REACH = 28.0
+
 # Outline height over width. The tile's figure is from the Archerfish-RTU
 # architecture, "Floorplan" (near 112 by 55 um), and the top's from the
 # Archerfish-RTU specification, "Floorplan" (a tall rectangle of about 1:8).
@@ -49,6 +60,7 @@ class Lef:
         self.size = {}
         self.kind = {}
         self.pins = collections.defaultdict(dict)
+        self.pin_centre = collections.defaultdict(dict)
         for path in paths:
             macro = pin = None
             with open(path) as lef:
@@ -66,6 +78,11 @@ class Lef:
                         pin = words[1]
                     elif pin and words[0] == "DIRECTION":
                         self.pins[macro][pin] = words[1]
+                    elif pin and words[0] == "RECT" and pin not in self.pin_centre[macro]:
+                        corners = [float(word) for word in words[1:] if re.match(r"^-?[\d.]+$", word)][-4:]
+                        if len(corners) == 4:
+                            self.pin_centre[macro][pin] = ((corners[0] + corners[2]) / 2,
+                                                           (corners[1] + corners[3]) / 2)
                     elif pin and words[:2] == ["END", pin]:
                         pin = None
                     elif macro and words[:2] == ["END", macro]:
@@ -353,7 +370,13 @@ def check_pins_top(check, design, lef):
         elif base.startswith("fill_"):
             if side != "west" or 0 not in tiles or pin["y"] < tiles[0][1]:
                 wrong.append((name, side))
-        elif base.startswith(("reg_", "scan_")) or base in ("cfg_clk", "cfg_rst_n", "test_mode"):
+        elif base in ("scan_in", "scan_out") and bit is not None and bit < CORE_CHAIN:
+            if not scan_pin_in_place(lef, tiles, base, bit, pin, side):
+                wrong.append((name, side))
+        elif base in ("scan_in", "scan_out") and bit in (CORE_CHAIN, CONFIG_CHAIN):
+            if side != "west" or middle is None or not middle[1] <= pin["y"] <= middle[0]:
+                wrong.append((name, side))
+        elif base.startswith("reg_") or base in ("cfg_clk", "cfg_rst_n", "scan_en", "test_mode"):
             if side != "north":
                 wrong.append((name, side))
         elif base in ("clk", "rst_n", "ray_valid", "ray_instance"):
@@ -362,6 +385,24 @@ def check_pins_top(check, design, lef):
         else:
             wrong.append((name, "unexpected port"))
     check.expect(not wrong, "pins/sides", "%d of %d pins off their place %s" % (len(wrong), len(design.pins), wrong[:4]))
+
+
+def scan_pin_in_place(lef, tiles, base, bit, pin, side):
+    """A lane's scan pins: both inputs on the west edge at the heights of the
+    tile's scan_in pins, chain 2i's output on the west edge and chain 2i+1's
+    on the east edge, all beside the tile."""
+    lane = bit // 2
+    if lane not in tiles or pin["y"] is None:
+        return False
+    expected = "east" if base == "scan_out" and bit % 2 else "west"
+    if side != expected or not tiles[lane][1] - 1.0 <= pin["y"] <= tiles[lane][3] + 1.0:
+        return False
+    if base == "scan_in":
+        tile_pin = lef.pin_centre["rtu_tile"].get("scan_in[%d]" % (bit % 2))
+        if tile_pin is None:
+            raise InputError("no shape for the tile's scan_in[%d] in its LEF" % (bit % 2))
+        return abs(pin["y"] - (tiles[lane][1] + tile_pin[1])) <= SCAN_PIN_SLACK
+    return True
 
 
 # Macro orientation
@@ -508,6 +549,26 @@ def check_chains(check, design, lef, settings):
             if roots != {domain} or lanes:
                 wrong.append(number)
     check.expect(not wrong, "chains/plan", "chains off the plan: %s" % wrong)
+
+    # Every chain but the configuration chain finishes beside its scan_out pin.
+    far = []
+    reaches = []
+    for number, links in sorted(chains.items()):
+        if number == CONFIG_CHAIN:
+            continue
+        last = design.components[links[-2][0]]
+        end = design.pins[links[-1][1]]
+        if last["x"] is None or end["x"] is None:
+            far.append((number, None))
+            continue
+        last_box = box_of(last, lef)
+        reach = (abs((last_box[0] + last_box[2]) / 2 - end["x"]) + abs((last_box[1] + last_box[3]) / 2 - end["y"]))
+        reaches.append(reach)
+        if reach > SCAN_END_REACH:
+            far.append((number, round(reach, 1)))
+    check.expect(not far and reaches, "chains/ends-near-pins",
+                 "last flop to scan_out pin at most %.1f um over %d chains, limit %.0f um; far: %s"
+                 % (max(reaches, default=0.0), len(reaches), SCAN_END_REACH, far[:4]))
 
 
 # Routing layers

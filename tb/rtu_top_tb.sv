@@ -277,6 +277,23 @@ module rtu_top_tb;
   int unsigned count_collisions = 0;
   int unsigned count_unfilled = 0;
 
+  // Every counted event since time zero, whatever the count enable, by the edge that sampled it.
+  // Index i is the counter at register address 3 + i.
+  localparam int COUNTERS = 6;
+  localparam int EVENT_GROUPS = 0;
+  localparam int EVENT_PAIRS = 1;
+  localparam int EVENT_HITS = 2;
+  localparam int EVENT_FILLS = 3;
+  localparam int EVENT_COLLISIONS = 4;
+  localparam int EVENT_UNFILLED = 5;
+  int counter_lag [0:COUNTERS-1] = '{2, 3, 14, 2, 2, 2};
+  string counter_name [0:COUNTERS-1] = '{"GROUPS", "PAIRS", "HITS", "FILLS", "COLLISIONS", "UNFILLED"};
+  int unsigned event_total [0:COUNTERS-1] = '{0, 0, 0, 0, 0, 0};
+  int unsigned events_by_edge [0:MAX_EDGES-1][0:COUNTERS-1];
+
+  // Idle cycles carry a pair on every lane, taken from the corner records
+  bit idle_pairs = 1'b0;
+
   // Expected results by the edge that samples them, and what went in by edge
 
   bit expect_valid [0:RING-1][0:LANES-1];
@@ -428,9 +445,16 @@ module rtu_top_tb;
                          sequence_line, lane, model_result, next_mask[lane], expect_hit[slot][lane],
                          expect_distance[slot][lane]));
       end
-      if (next_mask[lane] && expect_hit[slot][lane] && count_enable)
-        count_hits++;
+      if (next_mask[lane] && expect_hit[slot][lane]) begin
+        event_total[EVENT_HITS]++;
+        if (count_enable)
+          count_hits++;
+      end
     end
+    event_total[EVENT_GROUPS]++;
+    event_total[EVENT_PAIRS] += popcount(next_mask);
+    if (unfilled)
+      event_total[EVENT_UNFILLED]++;
     if (count_enable) begin
       count_groups++;
       count_pairs += popcount(next_mask);
@@ -441,20 +465,25 @@ module rtu_top_tb;
       status_unfilled = 1'b1;
   endtask
 
-  task automatic drive_lanes();
-    logic [255:0] word;
+  task automatic drive_lane(input int lane, input logic [255:0] word);
+    ray_origin[36*lane +: 36] = word[35:0];
+    ray_origin_exp[6*lane +: 6] = word[41:36];
+    ray_direction[24*lane +: 24] = word[65:42];
+    ray_anchor[36*lane +: 36] = word[101:66];
+    ray_node_exp[6*lane +: 6] = word[107:102];
+    ray_box_lo[36*lane +: 36] = word[143:108];
+    ray_box_hi[36*lane +: 36] = word[179:144];
+    ray_tag[18*lane +: 18] = word[197:180];
+  endtask
 
-    for (int lane = 0; lane < lane_count; lane++) begin
-      word = records[next_record[lane]];
-      ray_origin[36*lane +: 36] = word[35:0];
-      ray_origin_exp[6*lane +: 6] = word[41:36];
-      ray_direction[24*lane +: 24] = word[65:42];
-      ray_anchor[36*lane +: 36] = word[101:66];
-      ray_node_exp[6*lane +: 6] = word[107:102];
-      ray_box_lo[36*lane +: 36] = word[143:108];
-      ray_box_hi[36*lane +: 36] = word[179:144];
-      ray_tag[18*lane +: 18] = word[197:180];
-    end
+  task automatic drive_lanes();
+    for (int lane = 0; lane < lane_count; lane++)
+      drive_lane(lane, records[next_record[lane]]);
+  endtask
+
+  task automatic drive_idle_lanes(input int upcoming);
+    for (int lane = 0; lane < lane_count; lane++)
+      drive_lane(lane, records[CORNERS_BASE + (upcoming * LANES + lane) % corner_count]);
   endtask
 
   // One core cycle: check what edge upcoming samples, then drive what it must sample
@@ -476,8 +505,6 @@ module rtu_top_tb;
         reset_acts_edge = upcoming;
       if (checks_from < 0)
         checks_from = upcoming + 1;
-      if (upcoming - last_fill_edge == 1)
-        fail($sformatf("bench sent a fill at edge %0d too close to the reset at edge %0d", last_fill_edge, upcoming));
       clear_core_state();
       core_in_reset = 1'b1;
     end else if (!acts && core_in_reset) begin
@@ -492,9 +519,11 @@ module rtu_top_tb;
     // idle cycles carry junk in the qualified fields, which must be ignored
     ray_valid = next_group;
     ray_instance = next_group ? next_instance : 8'(upcoming * 37);
-    ray_lane_valid = next_group ? next_mask : LANES'(upcoming * 40503);
+    ray_lane_valid = next_group ? next_mask : idle_pairs ? '1 : LANES'(upcoming * 40503);
     if (next_group)
       drive_lanes();
+    else if (idle_pairs)
+      drive_idle_lanes(upcoming);
     if (next_group && !acts) begin
       accept_group(upcoming);
       for (int lane = 0; lane < lane_count; lane++) begin
@@ -510,12 +539,14 @@ module rtu_top_tb;
     fill_data = matrices[next_fill ? next_fill_matrix : upcoming % POOL_MATRICES];
     if (next_fill && !acts) begin
       if (next_group) begin
+        event_total[EVENT_COLLISIONS]++;
         if (count_enable)
           count_collisions++;
         status_collision = 1'b1;
       end else begin
         entry_matrix[next_fill_index] = next_fill_matrix;
         copy_matrix = next_fill_matrix;
+        event_total[EVENT_FILLS]++;
         if (count_enable)
           count_fills++;
         last_fill_edge = upcoming;
@@ -524,6 +555,8 @@ module rtu_top_tb;
 
     if (upcoming < MAX_EDGES) begin
       accepted_groups_by_edge[upcoming] = count_groups;
+      for (int counter = 0; counter < COUNTERS; counter++)
+        events_by_edge[upcoming][counter] = event_total[counter];
       fill_by_edge[upcoming] = next_fill;
     end
     next_group = 1'b0;
@@ -600,6 +633,10 @@ module rtu_top_tb;
   logic last_ack_seen = 1'b0;
 
   logic req_sampled = 1'b0;
+  realtime ack_rise_time = 0;
+
+  always @(posedge reg_ack)
+    ack_rise_time = $realtime;
 
   always @(posedge cfg_clk) begin
     cfg_edges = cfg_edges + 1;
@@ -879,6 +916,36 @@ module rtu_top_tb;
       pool_group(32 + (step % 2) * 9);
     drain();
     check_registers("after the instance changes");
+
+    idle_pairs_around_groups();
+  endtask
+
+  // Every lane valid with ray_valid at 0, just before, between and just after groups of partial
+  // masks, on a fill edge and around a group with no pair. None of it may return or count.
+  task automatic idle_pairs_around_groups();
+    fill(50, 1);
+    fill(51, 2);
+    idle_pairs = 1'b1;
+    tick(3);
+    pool_group(50, 16'h00f0);
+    tick();
+    pool_group(51, 16'h0f00);
+    pool_group(50, 16'h000f);
+    tick(2);
+    pool_group(51, 16'hf000);
+    pool_group(50, 16'h0000);
+    tick();
+    pool_group(52, 16'h8421);
+    fill(52, 3);
+    pool_group(52, 16'h1248);
+    tick();
+    pool_group(50, 16'hffff);
+    tick();
+    pool_group(51, 16'h0001);
+    tick(4);
+    idle_pairs = 1'b0;
+    drain();
+    check_registers("after pairs in idle cycles");
   endtask
 
   // The reference model's own cycle sequence, played from a freshly reset core
@@ -1007,6 +1074,82 @@ module rtu_top_tb;
     pool_group(77);
     drain();
     check_registers("after the core reset");
+
+    fill_then_groups();
+  endtask
+
+  // Whether the group just sent has a pair whose result an unfilled entry would not give
+  function automatic bit differs_from_unfilled();
+    int slot = (driven_edge + LATENCY) % RING;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (expect_valid[slot][lane] && (!expect_hit[slot][lane] || expect_distance[slot][lane] != '0))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic filled_group(input int entry_index, input logic [LANES-1:0] mask = '1);
+    pool_group(entry_index, mask);
+    if (entry_matrix[entry_index] == UNFILLED || !differs_from_unfilled())
+      fail($sformatf("bench error: the group on entry %0d cannot tell a filled entry from an unfilled one",
+                     entry_index));
+  endtask
+
+  // A fill at edge n and groups on its entry at n + 1 and n + 2, on entries never filled since the
+  // last core reset: the groups read the new matrix, and neither STATUS bit 1 nor UNFILLED moves
+  task automatic fill_then_groups();
+    int assert_edge;
+
+    reg_write_word(4'd2, 32'h3);
+    reg_write_word(4'd1, 32'h3);
+    fill(90, 4);
+    filled_group(90);
+    filled_group(90, 16'h7777);
+    drain();
+    check_registers("after a fill and two groups on its entry");
+
+    // a group the edge before the fill still meets the entry unfilled
+    pool_group(91);
+    fill(91, 5);
+    filled_group(91, 16'hf0f0);
+    filled_group(91);
+    drain();
+    check_registers("after groups on both sides of a fill");
+
+    // fills to two entries back to back, each read at once, and a neighbour still unfilled
+    reg_write_word(4'd2, 32'h3);
+    fill(92, 6);
+    fill(93, 7);
+    filled_group(93);
+    filled_group(92);
+    pool_group(94);
+    drain();
+    check_registers("after back-to-back fills");
+
+    // a fill at edge k + 3 of a reset asserted at edge k is written, but its flag is cleared
+    fill(95, 8);
+    tick(2);
+    next_rst_n = 1'b0;
+    tick();
+    assert_edge = driven_edge;
+    tick(2);
+    fill(96, 6);
+    if (last_fill_edge != assert_edge + 3)
+      fail($sformatf("bench error: fill at edge %0d for a reset at edge %0d", last_fill_edge, assert_edge));
+    tick(4);
+    next_rst_n = 1'b1;
+    while (core_in_reset || !next_rst_n)
+      tick();
+    if (reset_acts_edge != assert_edge + 4 || entry_matrix[96] != UNFILLED)
+      fail($sformatf("bench error: reset at edge %0d acted at %0d", assert_edge, reset_acts_edge));
+    pool_group(96);
+    pool_group(95);
+    pool_group(90, 16'h00ff);
+    fill(96, 10);
+    filled_group(96);
+    filled_group(96, 16'h0ff0);
+    drain();
+    check_registers("after a fill just before a core reset");
   endtask
 
   // Directed and corner arithmetic. Each lane has its own copy of the datapath, so every case
@@ -1124,11 +1267,51 @@ module rtu_top_tb;
     check_registers("after a core reset");
   endtask
 
+  // rst_n released at edge k with pairs on several lanes at every edge from k + 1: those up to
+  // k + 3 are ignored and those from k + 4 accepted, and the counters count from k + 4 alone.
+  // With fill_early the edge k + 3 carries a fill to the entry that k + 4 reads.
+  task automatic release_lanes(input logic [LANES-1:0] mask_early, input logic [LANES-1:0] mask_late,
+                               input bit fill_early);
+    int release_edge;
+
+    for (int entry = 0; entry < 4; entry++)
+      fill(entry, entry);
+    for (int cycle = 0; cycle < 16; cycle++)
+      pool_group(cycle % 4);
+    next_rst_n = 1'b0;
+    pool_group(1);
+    for (int cycle = 0; cycle < 6; cycle++)
+      pool_group(cycle % 4, cycle % 2 ? mask_late : mask_early);
+    next_rst_n = 1'b1;
+    pool_group(2, mask_late);
+    release_edge = driven_edge;
+    pool_group(3, mask_early);
+    pool_group(1, mask_late);
+    if (fill_early)
+      fill(0, 5);
+    else
+      pool_group(0, mask_early);
+    pool_group(0, mask_late);
+    fill(1, 6);
+    filled_group(1, mask_early);
+    pool_group(2, mask_late);
+    filled_group(1);
+    if (first_accepted_edge != release_edge + 4 || release_acts_edge != release_edge + 4)
+      fail($sformatf("bench error: release at edge %0d acted at %0d, first group at %0d", release_edge,
+                     release_acts_edge, first_accepted_edge));
+    drain();
+    check_registers($sformatf("after a release with lanes %h at edge k + 3 and %h at k + 4",
+                              fill_early ? 16'h0 : mask_early, mask_late));
+  endtask
+
   task automatic run_core_reset();
     start();
     pulse_core_reset_in_traffic(20, 1'b0);
     pulse_core_reset_in_traffic(1, 1'b1);
     pulse_core_reset_in_traffic(12, 1'b1);
+    release_lanes('1, '1, 1'b0);
+    release_lanes(16'hc3c3, 16'h3c3c, 1'b0);
+    release_lanes(16'h5a5a, 16'ha5a5, 1'b1);
   endtask
 
   // The configuration reset alone, in mid-access and in mid-traffic
@@ -1291,6 +1474,230 @@ module rtu_top_tb;
     reg_expect(4'd2, 32'h0);
     reg_write_word(4'd2, 32'h3);
     check_registers("at the end");
+
+    counter_lags();
+  endtask
+
+  // Counter lags. The interface gives no core edge for an access, so the lag seen by a read can
+  // only be bounded: the access acts after the last clk edge before reg_req rose and by the last
+  // one before reg_ack rose. A stop or clear written under traffic acts on every counter at one
+  // edge, though, so the lags of the counters against each other are exact: one stop edge must
+  // explain all six counters at their own lags.
+
+  logic [31:0] lag_read [0:COUNTERS-1];
+  int lag_base_edge;
+  int lag_end_edge;
+  bit lag_clear;
+  bit lag_told [0:COUNTERS-1][0:1];
+
+  // Last clk edge before time t, or also one at t with at_t
+  function automatic int edge_before(input realtime t, input bit at_t);
+    int edge_number = clk_edges;
+    while (edge_number > 0 && (edge_time[edge_number] > t || (!at_t && edge_time[edge_number] == t)))
+      edge_number--;
+    return edge_number;
+  endfunction
+
+  // A counter after a stop or clear that acted at stop_edge, with its lag taken shift edges longer
+  function automatic int unsigned lag_expected(input int counter, input int stop_edge, input int shift);
+    int at = stop_edge - counter_lag[counter] - shift;
+    if (at < lag_base_edge)
+      at = lag_base_edge;
+    if (at > lag_end_edge)
+      at = lag_end_edge;
+    if (lag_clear)
+      return events_by_edge[lag_end_edge][counter] - events_by_edge[at][counter];
+    return events_by_edge[at][counter] - events_by_edge[lag_base_edge][counter];
+  endfunction
+
+  function automatic bit lag_read_fits(input int stop_edge);
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      if (lag_read[counter] !== lag_expected(counter, stop_edge, 0))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Whether the counters at stop_edge, with one counter's lag moved, look like another stop edge
+  function automatic bit lag_mistaken(input int stop_edge, input int moved, input int shift);
+    bit same;
+    for (int other_edge = lag_base_edge; other_edge <= lag_end_edge; other_edge++) begin
+      same = 1'b1;
+      for (int counter = 0; counter < COUNTERS; counter++) begin
+        if (lag_expected(counter, stop_edge, counter == moved ? shift : 0) != lag_expected(counter, other_edge, 0))
+          same = 1'b0;
+      end
+      if (same)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A group on an entry never filled with a colliding fill on every edge, which moves every
+  // counter but FILLS at every edge. With fills, a fill to an entry that no group reads on every
+  // edge from the first one after reg_req is seen high, so that FILLS moves at the write's edge
+  // while HITS still moves with the groups before it.
+  task automatic lag_traffic(input bit with_fills);
+    bit filling = 1'b0;
+    logic [LANES-1:0] mask;
+
+    while (traffic_on) begin
+      if (with_fills && reg_req === 1'b1)
+        filling = 1'b1;
+      do
+        mask = LANES'(next_random());
+      while (mask == '0);
+      pool_lanes(random_below(POOL_MATRICES));
+      if (filling)
+        fill(170 + random_below(8), random_below(POOL_MATRICES));
+      else
+        group_with_fill(150 + random_below(8), mask, 160 + random_below(8), random_below(POOL_MATRICES));
+    end
+  endtask
+
+  task automatic lag_start();
+    drain();
+    reg_write_word(4'd1, 32'h3);
+    lag_base_edge = driven_edge;
+  endtask
+
+  // Reads under traffic, each within the counts at its lag from the edges around its handshake
+  task automatic lag_read_bounds();
+    int request_edge;
+    int ack_edge;
+    int unsigned low;
+    int unsigned high;
+    logic [31:0] value;
+
+    lag_start();
+    traffic_on = 1'b1;
+    fork
+      lag_traffic(1'b0);
+      begin
+        tick(20);
+        for (int counter = 0; counter < COUNTERS; counter++) begin
+          reg_access(1'b0, 4'(3 + counter), 32'h0, value);
+          request_edge = edge_before(last_request_time, 1'b0);
+          ack_edge = edge_before(ack_rise_time, 1'b1);
+          low = events_by_edge[request_edge - counter_lag[counter]][counter] - events_by_edge[lag_base_edge][counter];
+          high = events_by_edge[ack_edge - counter_lag[counter]][counter] - events_by_edge[lag_base_edge][counter];
+          if (value < low || value > high)
+            fail($sformatf("%s read %0d under traffic, outside %0d to %0d (request after edge %0d, ack by edge %0d)",
+                           counter_name[counter], value, low, high, request_edge, ack_edge));
+        end
+        traffic_on = 1'b0;
+      end
+    join
+    drain();
+    for (int counter = 0; counter < COUNTERS; counter++)
+      lag_read[counter] = events_by_edge[driven_edge][counter] - events_by_edge[lag_base_edge][counter];
+    lag_model_counters(1'b1);
+  endtask
+
+  task automatic lag_model_counters(input bit enable);
+    count_enable = enable;
+    count_groups = lag_read[EVENT_GROUPS];
+    count_pairs = lag_read[EVENT_PAIRS];
+    count_hits = lag_read[EVENT_HITS];
+    count_fills = lag_read[EVENT_FILLS];
+    count_collisions = lag_read[EVENT_COLLISIONS];
+    count_unfilled = lag_read[EVENT_UNFILLED];
+  endtask
+
+  // CONTROL written with a stop (0) or a clear (3) under traffic
+  task automatic lag_trial(input bit clear, input bit with_fills);
+    string what;
+    int request_edge;
+    int ack_edge;
+    int fits = 0;
+    int stop_edge = -1;
+    bit in_handshake = 1'b0;
+    bit told;
+    logic [31:0] value;
+
+    what = clear ? "clear" : "stop";
+    if (with_fills)
+      what = {what, ", with fills"};
+    else
+      what = {what, ", dense"};
+    lag_start();
+    lag_clear = clear;
+    traffic_on = 1'b1;
+    fork
+      lag_traffic(with_fills);
+      begin
+        tick(24);
+        @(negedge cfg_clk);
+        cfg_access_end = $realtime;
+        reg_access(1'b1, 4'd1, clear ? 32'h3 : 32'h0, value);
+        request_edge = edge_before(last_request_time, 1'b0);
+        ack_edge = edge_before(ack_rise_time, 1'b1);
+        tick(4);
+        traffic_on = 1'b0;
+      end
+    join
+    drain();
+    lag_end_edge = driven_edge;
+    for (int counter = 0; counter < COUNTERS; counter++)
+      reg_access(1'b0, 4'(3 + counter), 32'h0, lag_read[counter]);
+
+    for (int edge_number = lag_base_edge; edge_number <= lag_end_edge; edge_number++) begin
+      if (lag_read_fits(edge_number)) begin
+        fits++;
+        stop_edge = edge_number;
+        if (edge_number >= request_edge && edge_number <= ack_edge)
+          in_handshake = 1'b1;
+      end
+    end
+    if (fits == 0) begin
+      fail($sformatf("lag trial %s: no edge explains the counters at their lags", what));
+      for (int counter = 0; counter < COUNTERS; counter++)
+        $display("  %s read %0d, %0d at edge %0d", counter_name[counter], lag_read[counter],
+                 lag_expected(counter, ack_edge, 0), ack_edge);
+    end else if (!in_handshake) begin
+      fail($sformatf("lag trial %s: the write acted at edge %0d, outside edges %0d to %0d of its handshake", what,
+                     stop_edge, request_edge, ack_edge));
+    end else if (!with_fills && fits != 1) begin
+      fail($sformatf("bench error: %0d edges explain the dense lag trial", fits));
+    end else begin
+      $display("lag trial %s: the write acted at edge %0d, %0d edges after reg_req rose and %0d before reg_ack rose",
+               what, stop_edge, stop_edge - request_edge, ack_edge - stop_edge);
+    end
+
+    // a counter whose lag were one edge off would have fitted no edge
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      for (int side = 0; side < 2; side++) begin
+        told = fits > 0;
+        for (int edge_number = lag_base_edge; edge_number <= lag_end_edge && told; edge_number++) begin
+          if (lag_read_fits(edge_number) && lag_mistaken(edge_number, counter, side ? 1 : -1))
+            told = 1'b0;
+        end
+        if (told)
+          lag_told[counter][side] = 1'b1;
+      end
+    end
+    lag_model_counters(clear);
+  endtask
+
+  task automatic counter_lags();
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      lag_told[counter][0] = 1'b0;
+      lag_told[counter][1] = 1'b0;
+    end
+    lag_read_bounds();
+    lag_trial(1'b0, 1'b0);
+    lag_trial(1'b1, 1'b0);
+    lag_trial(1'b0, 1'b1);
+    lag_trial(1'b1, 1'b1);
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      for (int side = 0; side < 2; side++) begin
+        if (!lag_told[counter][side])
+          fail($sformatf("bench error: no lag trial told %s at lag %0d from lag %0d", counter_name[counter],
+                         counter_lag[counter], counter_lag[counter] + (side ? 1 : -1)));
+      end
+    end
+    drain();
+    check_registers("after the counter lag trials");
   endtask
 
   // DR-4: a core reset at each phase of an access, then back-to-back accesses
@@ -1468,6 +1875,7 @@ module rtu_top_tb;
     if (random_state == 0)
       random_state = 1;
     start();
+    idle_pairs = 1'b1;
     traffic_on = 1'b1;
     fork
       begin
@@ -1728,6 +2136,8 @@ module rtu_top_tb;
     end
     for (int edge_number = 0; edge_number < MAX_EDGES; edge_number++) begin
       accepted_groups_by_edge[edge_number] = 0;
+      for (int counter = 0; counter < COUNTERS; counter++)
+        events_by_edge[edge_number][counter] = 0;
       results_by_edge[edge_number] = 0;
       fill_by_edge[edge_number] = 1'b0;
     end

@@ -41,9 +41,9 @@ set width [expr {$west_width + $tile_width + $east_width}]
 
 # The north band holds its registers, about twice their area in logic, and
 # a port buffer and a hold buffer for each pin on the north edge.
-set north_pins [llength [get_ports -quiet {reg_* scan_* cfg_* test_mode}]]
+set north_pins [concat [port_bits reg_*] cfg_clk cfg_rst_n scan_en test_mode]
 set north_area [expr {3 * [scanned_cell_area [insts_matching $north_cells] $scan_exclude] \
-                      + 2 * $port_buffer_area * $north_pins}]
+                      + 2 * $port_buffer_area * [llength $north_pins]}]
 # Bands come in eight rows, a whole number of M4 tracks as well, so that
 # the tiles' and the SRAM's pins on M4 lie on the top's tracks.
 set track_rows [expr {8 * $row_height}]
@@ -136,10 +136,64 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 set middle [concat ray_valid [port_bits ray_instance*] clk rst_n]
 place_edge_pins $middle west $pin_layer [list [expr {$band_bottom + 1.0}] [expr {$band_top - 1.0}]]
 
-# register port, configuration clock and test pins on the north edge
-set north [concat [port_bits reg_*] cfg_clk cfg_rst_n scan_en test_mode [port_bits scan_in*] \
-  [port_bits scan_out*]]
-place_edge_pins $north north $north_pin_layer [list 1.0 [expr {$width - 1.0}]]
+# Scan pins beside their chains. A lane's two scan inputs lie on the tracks
+# of its tile's own scan inputs, in the gaps between the ray pins, and its
+# scan outputs at the lane's south end, where the chains finish in the
+# strips. The core and configuration chains' pins are at the middle band's
+# west edge, beside the register port. Each
+# pin takes the free track nearest its aim, because beside lane 0 the ray
+# pins are packed closer and may hold the aimed track.
+proc place_pins_near {edge layer aims} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set side [expr {$edge eq "west" ? [$die xMin] : [$die xMax]}]
+  set used {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {[$box xMin] <= $side && $side <= [$box xMax]} {
+        dict set used [$box yCenter] 1
+      }
+    }
+  }
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridY]
+  foreach {pin aim} $aims {
+    set aim [ord::microns_to_dbu $aim]
+    set best ""
+    foreach y $tracks {
+      if {![dict exists $used $y] && ($best eq "" || abs($y - $aim) < abs($best - $aim))} {
+        set best $y
+      }
+    }
+    place_pin -pin_name $pin -layer $layer -location [list [ord::dbu_to_microns $side] [ord::dbu_to_microns $best]] \
+      -pin_size {0.144 0.024} -force_to_die_boundary
+    dict set used $best 1
+  }
+}
+
+proc tile_pin_y {master pin} {
+  set box [[$master findMTerm $pin] getBBox]
+  return [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set west_aims {}
+set east_aims {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set south_end [expr {$tile_y($lane) + 1.0}]
+  lappend west_aims "scan_in\[[expr {2 * $lane}]\]" [expr {$tile_y($lane) + [tile_pin_y $tile_master "scan_in\[0\]"]}]
+  lappend west_aims "scan_in\[[expr {2 * $lane + 1}]\]" [expr {$tile_y($lane) + [tile_pin_y $tile_master "scan_in\[1\]"]}]
+  lappend west_aims "scan_out\[[expr {2 * $lane}]\]" $south_end
+  lappend east_aims "scan_out\[[expr {2 * $lane + 1}]\]" $south_end
+}
+set core_chain [expr {2 * $lanes}]
+set config_chain [expr {$core_chain + 1}]
+lappend west_aims "scan_in\[$core_chain\]" [expr {$band_top - 1.0}] "scan_out\[$core_chain\]" [expr {$band_bottom + 1.0}]
+lappend west_aims "scan_in\[$config_chain\]" [expr {$band_top - 3.0}] "scan_out\[$config_chain\]" [expr {$band_top - 5.0}]
+place_pins_near west $pin_layer $west_aims
+place_pins_near east $pin_layer $east_aims
+
+# register port, configuration clock and test controls on the north edge
+place_edge_pins $north_pins north $north_pin_layer [list 1.0 [expr {$width - 1.0}]]
 
 # supply grid: rails and M5/M6 straps over the strips and bands, M7 over
 # everything and down onto the tiles' M6 pins, M8 and M9 under the bumps

@@ -41,12 +41,14 @@ set scan_column 5.0
 # The matrix broadcast and the SRAM's write data each run half the column,
 # on M7 over the tiles, which they reach on M6 between the tiles' supply pins.
 set upper_nets {{lane*.u_tile} mat_* u_matrix_ram.u_ram wd_in*}
+set broadcast_pins {{lane*.u_tile} mat_*}
+set broadcast_macro u_matrix_ram.u_ram
 set upper_layers M6-M7
 # Every net that spans more than a tile and a half north to south gets a
 # chain of strong repeaters, two tiles apart, in the strip beside its far
-# loads. The broadcast and the nets from input ports (scan, fill control,
-# group valid) keep to M6 and M7 between them, the others to M4 to M7,
-# since the west strip had too few M7 tracks for all of them. The SRAM's write data runs down the east strip
+# loads. The broadcast and the nets from input ports (scan, fill control)
+# keep to M6 and M7 between them, the others to M4 to M7, since the west
+# strip had too few M7 tracks for all of them. The SRAM's write data runs down the east strip
 # on M6 and M7 and crosses the middle band to the SRAM's pins, which leaves
 # the west strip's north half to the broadcast. Trees of many loads
 # (scan_en, resets) are left to repair.
@@ -75,6 +77,11 @@ set aim_options {-coupling 1}
 set place_options {-keep_resize_below_overflow 0}
 set place_density 0.60
 set hold_margin 10
+# The port delays count from the register nearest the mean clock arrival.
+# The final stage picks it again on the extracted wires, as sign-off does,
+# since the clock's mean moved by 50 to 66 ps from the placement's estimate
+# to the global route's.
+set reference_follows_routes 1
 set slvt_limit 0.35
 
 # routing: capacity held back for detailed routing, by layer. The long

@@ -18,6 +18,17 @@ write_spef [build_path final.spef]
 foreach corner $corners {
   read_spef -corner [string tolower $corner] [build_path final.spef]
 }
+
+# The port delays count from the register nearest the mean clock arrival on
+# these wires, and a load set after the parasitics is timed only once they
+# are read again.
+if {[info exists reference_follows_routes]} {
+  read_constraints $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner $corners {
+    read_spef -corner [string tolower $corner] [build_path final.spef]
+  }
+}
 report_placed_design [build_path final.rpt]
 if {[info exists stage_registers]} {
   report_stage_paths [build_path stages_final.tsv] $stage_registers

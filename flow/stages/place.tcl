@@ -28,6 +28,10 @@ if {$buffer_ports} {
   adopt_into_regions
 }
 global_placement -timing_driven -density $place_density {*}$place_options
+
+if {[info exists broadcast_pins]} {
+  pull_drivers_to_macro [nets_at_pins $broadcast_pins] $broadcast_macro
+}
 adopt_into_regions
 
 # copies of the broadcast registers where their loads now lie, ahead of the
@@ -43,10 +47,17 @@ write_chains [build_path scan_chains.tsv] $chains
 
 # again with the chains, then legal rows and repair
 global_placement -timing_driven -incremental -density $place_density {*}$place_options
+if {[info exists broadcast_pins]} {
+  pull_drivers_to_macro [nets_at_pins $broadcast_pins] $broadcast_macro
+}
 adopt_into_regions
 
 # repeater chains on the long nets, from where their ends now lie
 if {[info exists repeater_cell]} {
+  # The global placer leaves some cells over the tiles, and legalizing moved
+  # them up to 457 um (R17), after their nets' chains were built from there.
+  # The chains are therefore planned from legal places.
+  detailed_placement
   set repeater_ndr {}
   if {[llength $repeater_rule]} {
     set repeater_ndr repeated
