@@ -38,7 +38,7 @@ SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 LAYOUT_SCRIPTS := flow/lib.tcl flow/scan.tcl flow/fanout.tcl flow/repeaters.tcl
 
 .PHONY: bump-sources bump-sources-check all tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-fanout tile-balance tile-views tile-equivalence tile-image \
-        top-synth top-floorplan top-place top-cts top-grt top-route top-final top-image ci ci-model ci-function ci-flow ci-early ci-floorplan-check
+        top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-image ci ci-model ci-function ci-flow ci-early ci-floorplan-check
 
 .DEFAULT_GOAL := all
 
@@ -153,6 +153,7 @@ top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 top-grt: $(TOP)/grt.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.gds
 
 TILE_VIEWS := $(TILE)/views/rtu_tile.lef
@@ -194,7 +195,13 @@ $(TOP)/route.odb: $(TOP)/grt.odb \
     $(call sums,$(TOP),$(TOP_SCRIPTS) flow/stages/route.tcl constraints/rtu_top.sdc)
 	$(TOP_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/route.tcl,$(TOP_THREADS),$(TOP)/route.log)
 
-$(TOP)/final.gds: $(TOP)/route.odb \
+# Repair on the routed wires as sign-off extracts them, by OpenROAD in a
+# session of its own, and the touched nets routed again
+$(TOP)/eco.odb: $(TOP)/route.odb \
+    $(call sums,$(TOP),$(TOP_SCRIPTS) flow/eco.tcl flow/extract.tcl flow/stages/eco.tcl constraints/rtu_top.sdc)
+	$(TOP_LAYOUT_ENV) OPENROAD=$(OPENROAD) $(call LAYOUT_COMMAND,flow/stages/eco.tcl,$(TOP_THREADS),$(TOP)/eco.log)
+
+$(TOP)/final.gds: $(TOP)/eco.odb \
     $(call sums,$(TOP),$(TOP_SCRIPTS) flow/stages/final.tcl constraints/rtu_top.sdc)
 	$(TOP_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/final.tcl,$(TOP_THREADS),$(TOP)/final.log)
 

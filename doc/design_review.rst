@@ -6,7 +6,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
 the requirements and the plan. They worked concrete cases through it and reported the
 faults they could show. A second reading later added the cases SR-1 to SR-5, and a third,
 of the changes made for timing closure (the group valid qualified at rank 2, the fill
-index register's own clock gate, the scan pins beside their chains, the designed clock
+index register's place, the scan pins beside their chains, the designed clock
 trees and the port-register schedule), added CR-1 to CR-10. Each row
 gives the failing case, its severity, what was changed, and the test or run that covers
 it. Bench runs are named by their plusargs (``test=arith``), model tests by their class.
@@ -170,38 +170,46 @@ it. Bench runs are named by their plusargs (``test=arith``), model tests by thei
        band's fill registers and the SRAM no arrival, and a short branch would clock them
        some 200 ps before the taps, far outside the port registers' window.
      - medium
-     - Every branch that carries port registers ends in a leaf matched to the taps, and
-       the SRAM's arrival is stated in the specification.
+     - Every branch that carries port registers should end in a leaf matched to the
+       taps. A script that built the planned trees so (R21) put the middle band's
+       registers 112 ps after the port registers' mean at sign-off; the flow keeps the
+       builder's tree, which held them within 25 ps (R18). Open with the tree.
      - sign-off ``clocks`` check (port registers) at SS, TT and FF
    * - CR-4
      - The west and east trees share only the root, so tile-to-egress paths lose the
        credit of a shared clock path, and the 20 ps tap target had no sign.
      - medium
-     - The east leaf of each lane is no later than the west tap and at most about 15 ps
-       earlier.
-     - the top's clock structure report; flat timing hold at FF
+     - The east leaf of each lane should be no later than the west tap and at most
+       about 15 ps earlier. Open with the designed tree (R21).
+     - flat timing hold at FF
    * - CR-5
      - The tile's insertion delay scales from SS to FF unlike the top's buffers, so an
        early drive of the tile pins can be matched at one corner only.
      - low
-     - Matched at SS, with TT and FF reported.
-     - the top's clock structure report at SS, TT and FF
+     - Matched at SS, with TT and FF reported, in the designed tree (R21). Open with
+       it.
+     - flat timing at SS and FF
    * - CR-6
      - No routing space was planned for the clock trunks. In a trial of the designed tree
        the north half of the west trunk routed on M5, beside the broadcast on M7, and the
        south half on M7, so the taps matched to 4 ps at the tree stage drifted 49 ps apart
        at global route.
      - medium
-     - The trunk and tap nets keep to one layer set north and south.
-     - the top's clock structure report at global route
+     - The trunk and tap nets should keep to one layer set north and south. With the
+       register port in the middle band the whole west trunk took M7 in a trial, and
+       the taps were balanced again on the global route (R21). Open with the tree.
+     - flat timing tap-to-tap skew
    * - CR-7
      - With its own clock gate in the middle band, the fill index register loses the late
        capture of the north gate, and its gate's enable comes 470 um from ``fill_valid``
-       inside the 50% input budget.
+       inside the 50% input budget. Run R18 bore this out: the gate, clocked 87 ps ahead
+       of its registers, missed setup at SS by 32 ps on ``fill_valid``, and with an
+       enable in place of the gate the input path still missed by 45 to 53 ps (R18b,
+       R18c).
      - medium
-     - Kept, since the index register must stay beside the valid-flag decoder (R16
-       spread the decoder between the bands). The input path is judged at SS in each
-       run.
+     - The fill index and valid registers join the fill data register on the north gate
+       by their pins, and the logic between them and the valid flags and the SRAM port
+       is held in the middle band, so the column is crossed register to register (R20).
      - sign-off setup at SS on ``fill_*``; ``test=fill_hazards``, ``test=unfilled``
    * - CR-8
      - Chain 32 holds the fill data register in the north band, so with both its pins at

@@ -302,11 +302,25 @@ top drives each tile's clock pin early by the tile's insertion delay, so the top
 tile's registers meet at the same arrival. Tap-to-tap skew is held to 20 ps at SS and FF,
 and the port registers to 45 ps (5% of the period) around the mean.
 
-The fill data register and its clock gate sit in the north band by the fill pins. The fill
-index register stays in the middle band beside the valid flags that it decodes into, and
-has a clock gate of its own there, enabled by ``fill_valid`` like the north one. In run
-R15 both registers shared the north gate, 470 um from the index register, which was then
-clocked 58.4 ps from the mean at FF.
+That structure is not yet what the flow builds. The flow builds the tree with the layout
+tool's builder, with the tiles' clock pins as sinks whose insertion delay comes from the
+tile's timing view, and keeps the nets into the tiles' pins from repair. A script that
+built the planned trunks and taps and left only the leaf nets to the builder (run R21)
+matched the tiles' pins to 11.8 ps at SS and 7.7 ps at FF on the global route's
+estimate, but sign-off found the middle band's registers 112 ps after the mean of the
+port registers, against 25 ps with the builder's tree (R18). Its delay chains had been
+set against the flow's estimate of the arrivals, which sign-off's extracted wires moved
+by far more than the window allows. The tap-to-tap target therefore stays open.
+
+The fill registers (data, index and valid) and their clock gate sit in the north band by
+the fill pins, and the logic between them and the middle band (the valid-flag decoder,
+the SRAM's address, enable and write enable) is kept in the middle band. Only the
+registers' outputs then cross the column, each on one repeater chain, in a whole cycle.
+The fill index register was first kept in the middle band beside the valid flags, and
+its 450 um input path failed each time: behind the north gate it was clocked 58.4 ps
+from the mean at FF (run R15), behind a gate of its own its enable missed setup at SS by
+32 ps, because a gate is clocked ahead of its registers by the branch it drives (R18),
+and with an enable its input path missed by 45 to 53 ps (R18b, R18c).
 
 Timing budgets
 ==============
@@ -484,8 +498,8 @@ the area of the hold buffers moves more from run to run than the free area does.
 
 The RTL was frozen at commit 837c62f, the RTL of every routed run up to R17. A later
 change to it needs a reason from a report, a review or a failing test. The group valid
-qualified at rank 2 and the fill index register's own clock gate are such changes, each
-with its reason from run R15 under Pipeline and latency and Clocking. At that RTL the routed top's
+qualified at rank 2 is such a change, with its reason from run R15 under Pipeline and
+latency. At that RTL the routed top's
 outline is 125.17 by 991.44 um (124,101 um2, an aspect of 1:7.9), set by the tile
 (114.21 by 56.16 um), the two strips, the SRAM's 88 um band and the north band. That
 outline is the target on die_area_um2, and a smaller one meets it.

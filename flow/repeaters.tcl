@@ -94,6 +94,16 @@ proc chain_stops {loads driver_y spacing} {
   return $stops
 }
 
+# A cell pulled into the middle band leaves the region that the ports'
+# buffering voted it into: the cones' gates were members of the north band
+# by their fill registers, and placement kept putting them back there (R21).
+proc leave_region {inst} {
+  set region [$inst getRegion]
+  if {$region ne "NULL"} {
+    $region removeInst $inst
+  }
+}
+
 # Drivers of the nets that global placement left north or south of the
 # macro's height go back beside its west edge. Two decompress gates of the
 # broadcast came out of placement 200 um south of the middle band, where a
@@ -112,10 +122,63 @@ proc pull_drivers_to_macro {nets macro_name} {
     if {$y < [$box yMin] || $y > [$box yMax]} {
       set x [expr {[$box xMin] - 2 * [[$inst getMaster] getWidth]}]
       $inst setLocation $x [expr {min(max($y, [$box yMin]), [$box yMax])}]
+      leave_region $inst
       incr pulled
     }
   }
   puts "placement: $pulled drivers pulled beside $macro_name"
+}
+
+# The logic cones behind the given pins, up to the registers and ports and
+# at most depth cells deep, go back beside the macro too. The
+# fill registers sit in the north band by their pins, and at R16 placement
+# spread the valid flags' decoder between them and the flags in the middle
+# band, with a repeater chain behind each of its gates.
+proc pull_cones_to_macro {pins macro_name depth} {
+  set block [ord::get_db_block]
+  set box [[$block findInst $macro_name] getBBox]
+  set cone {}
+  set frontier {}
+  foreach net [nets_at_pins $pins] {
+    lappend frontier [$block findNet [get_full_name $net]]
+  }
+  for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach net $frontier {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [dict exists $cone [$inst getName]]} {
+        continue
+      }
+      dict set cone [$inst getName] $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  # They go to the band east of the macro, which is nearly empty, and clear
+  # of its keep-out and of the band's edges. Piled at its west edge (R20) or
+  # at its corner (R21), where rows are full or cut, legalizing moved some of
+  # them 450 um back north.
+  set reach [ord::microns_to_dbu 5.0]
+  set pulled 0
+  dict for {name inst} $cone {
+    lassign [$inst getLocation] x y
+    if {$y < [$box yMin] || $y > [$box yMax]} {
+      $inst setLocation [expr {max($x, [$box xMax] + $reach)}] \
+        [expr {min(max($y, [$box yMin] + $reach), [$box yMax] - $reach)}]
+      leave_region $inst
+      incr pulled
+    }
+  }
+  puts "placement: $pulled of [dict size $cone] cells of the cones pulled beside $macro_name"
 }
 
 proc new_buffer {cell pins x y name} {

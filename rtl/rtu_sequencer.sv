@@ -36,7 +36,6 @@ module rtu_sequencer #(
   logic [7:0]             group_instance;
   logic                   fill_pending;
   logic                   fill_clk;
-  logic                   index_clk;
   logic [7:0]             fill_index_held;
   logic                   fill_write;
   logic                   collision;
@@ -79,21 +78,8 @@ module rtu_sequencer #(
   );
 
   always_ff @(posedge fill_clk) begin
-    ram_wdata <= fill_data;
-  end
-
-  // The index register takes its clock from a gate of its own in the middle
-  // band. The fill gate stays with the data register in the north band, too
-  // far away to clock the index inside the port-register window.
-  rtu_clock_gate u_index_gate (
-    .clk         (clk),
-    .enable      (fill_valid),
-    .scan_enable (scan_en),
-    .gated_clk   (index_clk)
-  );
-
-  always_ff @(posedge index_clk) begin
     fill_index_held <= fill_index;
+    ram_wdata <= fill_data;
   end
 
   // cache port

@@ -2,10 +2,10 @@
 # A column of lane tiles, half above and half below a middle band that holds
 # the matrix cache. Each lane is a straight pipe, with its ray pins and
 # ingress ranks in a west strip beside its tile and its egress flops and
-# result pins in an east strip. The fill data register sits in a short band
-# at the north end, beside the fill pins, and drives the SRAM's write data
-# down the column. The fill index and valid stay with the valid flags in the
-# middle band, as does the register port on its slow clock.
+# result pins in an east strip. The fill registers sit in a short band at
+# the north end, beside the fill pins, and drive the SRAM's write data,
+# address and the valid flags down the column. The register port on its
+# slow clock stays in the middle band.
 
 set db [ord::get_db]
 set block [ord::get_db_block]

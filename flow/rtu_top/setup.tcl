@@ -20,12 +20,13 @@ set north_pin_layer M5
 set macro_halo 2.0
 set hold_channel 6.0
 set strip_density 0.4
-# The fill data register and the fill gate sit by the fill pins, so that
-# the data's input paths and the gate's enable stay short. The fill index
-# and valid registers stay in the middle band with the valid flags that
-# they decode into: in the north band (R16) the decoder was spread between
-# the bands and the valid's path to the flags missed by 182 ps.
-set north_cells {u_sequencer.ram_wdata* u_sequencer.u_fill_gate.*}
+# The fill registers and the fill gate sit by the fill pins, so that the
+# input paths and the gate's enable stay short. In the middle band, behind
+# the north gate (R15) or a gate of its own (R18) or with an enable (R18b),
+# the index register missed the port window or setup on its 450 um input
+# path.
+set north_cells {u_sequencer.ram_wdata* u_sequencer.fill_index_held* u_sequencer.fill_pending* \
+  u_sequencer.u_fill_gate.*}
 
 # routing and supply
 set signal_layers M2-M7
@@ -43,6 +44,15 @@ set scan_column 5.0
 set upper_nets {{lane*.u_tile} mat_* u_matrix_ram.u_ram wd_in*}
 set broadcast_pins {{lane*.u_tile} mat_*}
 set broadcast_macro u_matrix_ram.u_ram
+# The logic between the fill registers and the middle band's valid flags
+# and SRAM port stays in the band, so that only the registers' outputs cross
+# the column, each on one repeater chain, in a whole cycle.
+set band_pins {u_sequencer.entry_valid* D u_sequencer.event_* D u_matrix_ram.u_ram addr_in* \
+  u_matrix_ram.u_ram ce_in u_matrix_ram.u_ram we_in}
+set band_depth 8
+# Setup repair at placement moves no cells at the top, so that the cones
+# stay in the band where they were pulled.
+set place_repair_options {-skip_cell_moves}
 set upper_layers M6-M7
 # Every net that spans more than a tile and a half north to south gets a
 # chain of strong repeaters, two tiles apart, in the strip beside its far
@@ -95,6 +105,14 @@ foreach vt {L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# post-route ECO, on wires extracted as at sign-off, in ps and percent of
+# each limit; the final stage takes its database in place of the route's
+set routed_stage eco
+set eco_setup_margin 10
+set eco_hold_margin 10
+set eco_slew_margin 10
+set eco_cap_margin 10
 
 # GDS: the tile's own layout goes in whole; the platform's SRAM has an
 # abstract and no layout

@@ -6,7 +6,10 @@ source flow/lib.tcl
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 
 read_kit $corners $macro_lefs $macro_libs
-read_stage route
+if {![info exists routed_stage]} {
+  set routed_stage route
+}
+read_stage $routed_stage
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

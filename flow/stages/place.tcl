@@ -32,6 +32,9 @@ global_placement -timing_driven -density $place_density {*}$place_options
 if {[info exists broadcast_pins]} {
   pull_drivers_to_macro [nets_at_pins $broadcast_pins] $broadcast_macro
 }
+if {[info exists band_pins]} {
+  pull_cones_to_macro $band_pins $broadcast_macro $band_depth
+}
 adopt_into_regions
 
 # copies of the broadcast registers where their loads now lie, ahead of the
@@ -49,6 +52,9 @@ write_chains [build_path scan_chains.tsv] $chains
 global_placement -timing_driven -incremental -density $place_density {*}$place_options
 if {[info exists broadcast_pins]} {
   pull_drivers_to_macro [nets_at_pins $broadcast_pins] $broadcast_macro
+}
+if {[info exists band_pins]} {
+  pull_cones_to_macro $band_pins $broadcast_macro $band_depth
 }
 adopt_into_regions
 
@@ -73,10 +79,13 @@ repair_design
 adopt_into_regions
 report_regions
 detailed_placement
-repair_timing -setup
+if {![info exists place_repair_options]} {
+  set place_repair_options {}
+}
+repair_timing -setup {*}$place_repair_options
 limit_slvt $slvt_limit
-repair_timing -setup -skip_vt_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -skip_vt_swap {*}$place_repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$place_repair_options
 adopt_into_regions
 detailed_placement
 global_connect

@@ -1,0 +1,212 @@
+# Procedures of the post-route ECO: extraction as at sign-off, and the cells
+# and nets that a repair changed
+
+# Resistance of each cut in ohms, as the platform's wire values give it; the
+# technology LEF has none and the extraction rules hold no vias. V9 takes
+# V8's value.
+proc set_cut_resistance {} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
+# Parasitics of a routed level's DEF, extracted by OpenROAD in a session of
+# its own (flow/extract.tcl), as sign-off extracts them. The rules hold one
+# process corner, so one file serves every corner.
+proc read_extracted_wires {def spef corners} {
+  set ::env(FLOW_DEF) $def
+  set ::env(FLOW_SPEF) $spef
+  set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  exec $extractor -no_splash -exit flow/extract.tcl >& [file rootname $spef].extract.log
+  foreach corner $corners {
+    read_spef -corner [string tolower $corner] $spef
+  }
+}
+
+# Worst setup and hold slack at each corner, the ends that miss and their
+# total, and the pins over a slew or load limit
+proc report_corner_slacks {file corners} {
+  set out [open $file w]
+  puts $out "corner\tcheck\tworst_ps\tfailing_ends\ttotal_ps"
+  foreach corner [string tolower $corners] {
+    foreach check {setup hold} delay {max min} {
+      set worst 0.0
+      set total 0.0
+      set ends 0
+      foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set slack [expr {1e12 * [$path slack]}]
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+        incr ends
+      }
+      puts $out [format "%s\t%s\t%.1f\t%d\t%.1f" $corner $check $worst $ends $total]
+    }
+  }
+  close $out
+  report_check_types -max_slew -max_capacitance -violators > [file rootname $file].limits.rpt
+}
+
+# Nets with a pin within margin percent of its slew limit or over it, from
+# the timer's report of the worst pins
+proc nets_near_slew_limit {margin} {
+  set listed 2000
+  utl::teeStringBegin
+  report_check_types -max_slew -max_count $listed
+  set text [utl::teeStringEnd]
+  set nets {}
+  set rows 0
+  set slew 0.0
+  set limit 1.0
+  foreach line [split $text \n] {
+    if {![regexp {\((VIOLATED|MET)\)$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+ \((VIOLATED|MET)\)$} $line -> name limit slew]} {
+      error "unread line of the slew report: $line"
+    }
+    incr rows
+    if {$slew <= (1.0 - $margin / 100.0) * $limit} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne {}} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    } else {
+      set net [[sta::sta_to_db_port [get_ports $name]] getNet]
+    }
+    dict set nets $net 1
+  }
+  if {$rows == 0} {
+    error "the slew report lists no pin"
+  }
+  if {$rows == $listed && $slew > (1.0 - $margin / 100.0) * $limit} {
+    error "more than $listed pins lie within $margin% of their slew limit"
+  }
+  return [dict keys $nets]
+}
+
+# Masters and places of the cells, fillers aside, and the pins of each net
+proc layout_snapshot {} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![is_filler $master]} {
+      dict set insts [$inst getName] [list $master {*}[$inst getLocation]]
+    }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+  return [list $insts $nets]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Cells that are new, resized or moved since the snapshot
+proc changed_cells {snapshot} {
+  set old [lindex $snapshot 0]
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[is_filler $master]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $old $name] || [dict get $old $name] ne [list $master {*}[$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Cells on a clock net, registers included, and cells held from repair are
+# fixed where and as they are. Returns them with their former state.
+proc hold_cells {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clocked 1
+        break
+      }
+    }
+    if {$clocked || [$inst isDoNotTouch]} {
+      lappend held [list $inst [$inst isDoNotTouch]]
+      $inst setDoNotTouch 1
+      $inst setPlacementStatus FIRM
+    }
+  }
+  puts "hold: [llength $held] cells on clocks or held from repair"
+  return $held
+}
+
+proc release_cells {held} {
+  foreach entry $held {
+    lassign $entry inst touch
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch $touch
+  }
+}
+
+# Legal rows for the cells that changed since the snapshot, with every other
+# cell held where it stands
+proc legalize_changed_cells {snapshot} {
+  set changed {}
+  foreach inst [changed_cells $snapshot] {
+    dict set changed [$inst getName] 1
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  puts "legalize: [dict size $changed] cells changed, [llength $held] held"
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Signal nets that are new, that gained or lost pins, or that reach a cell
+# that is new, resized or moved since the snapshot
+proc touched_nets {snapshot} {
+  set block [ord::get_db_block]
+  set old [lindex $snapshot 1]
+  set names {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $old $name] || [dict get $old $name] ne [net_pins $net])} {
+      dict set names $name 1
+    }
+  }
+  foreach inst [changed_cells $snapshot] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  return [lmap name [dict keys $names] {$block findNet $name}]
+}

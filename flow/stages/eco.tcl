@@ -1,0 +1,108 @@
+# Post-route ECO stage: the routed design timed on wires extracted as at
+# sign-off, repair of slew, setup and hold against them, and the nets that
+# the repair touched routed again
+
+source flow/lib.tcl
+source flow/eco.tcl
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+
+read_kit $corners $macro_lefs $macro_libs
+read_stage route
+set_timing_setup
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layers adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+if {[llength $opt_options]} {
+  set_opt_config {*}$opt_options
+}
+
+# Sign-off reads the extracted wires by the tables alone, so the earlier
+# stages' aim is turned off here and repair sees the same slack.
+set_signoff_aim -off
+
+# extracted wires, before the constraints, since the port budgets take the
+# clock's mean arrival when they are read
+read_extracted_wires [build_path route.def] [build_path eco_route.spef] $corners
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+report_placed_design [build_path eco_before.rpt]
+report_corner_slacks [build_path eco_before.tsv] $corners
+
+# repair
+set before [layout_snapshot]
+remove_fillers
+global_route -start_incremental
+
+# The clock network and the repeater chains stay as routed: hold repair
+# otherwise moved registers and repeaters to make room for its cells, and
+# their clock and chain nets had to be routed again.
+set fixed [hold_cells]
+
+# Setup repair goes ahead of the chains' slew buffers: with those in, it
+# stopped after its first step and left the fill data paths 68 ps short.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
+
+# The last stage of some repeater chains breaks the slew limit at its loads,
+# or comes within the margin of it, and the chains are held from repair.
+# Those nets alone are released for the slew repair, which then buffers them
+# and leaves the repeaters as they are. Releasing every chain had repair
+# string small buffers into all of them for their wire over the tiles, and
+# setup lost 200 ps.
+set released {}
+foreach net [nets_near_slew_limit $eco_slew_margin] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend released $net
+  }
+}
+puts "eco: [llength $released] held nets released for the slew repair"
+if {[llength $released]} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  foreach net $released {
+    $net setDoNotTouch 1
+  }
+}
+
+# No slew repair follows: after the hold cells it strung buffers into
+# register outputs beside them and cost the tile inputs 250 ps.
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+release_cells $fixed
+adopt_into_regions
+legalize_changed_cells $before
+
+# The nets of new, resized and moved cells lose their wires and are routed
+# again from the updated guides.
+set touched [touched_nets $before]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $touched] nets routed again"
+filler_placement $fill_cells
+global_connect
+global_route -end_incremental -congestion_report_file [build_path congestion_eco.rpt]
+detailed_route -output_drc [build_path eco_drc.rpt] -verbose 1
+set markers [finish_route]
+puts "eco: $markers markers left"
+write_stage eco
+
+# reports, on the new wires extracted again
+read_extracted_wires [build_path eco.def] [build_path eco.spef] $corners
+read_constraints $::env(FLOW_SDC)
+report_placed_design [build_path eco.rpt]
+report_corner_slacks [build_path eco.tsv] $corners
+
+# checks
+if {$markers > 0} {
+  error "$markers routing markers left, see [build_path eco_drc.rpt]"
+}
+set faults [check_wiring]
+if {$faults > 0} {
+  error "$faults wiring faults"
+}
+check_placement -verbose
+check_supplies
