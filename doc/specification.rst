@@ -343,6 +343,12 @@ register a few micrometres away, its matrix pins from the SRAM through the trunk
 result outputs to an egress register nearby. Flat timing of the whole column proves these
 budgets.
 
+The layout stages estimate the wires, and their slack read about 70 ps better than
+sign-off's at the top (R17). After routing, an ECO stage extracts the top as sign-off
+does, reads those wires before the constraints, so that the port budgets count from the
+same mean clock arrival, and repairs slew, setup and hold with 10 ps and 10% margins,
+routing again only the nets that it touched.
+
 Every register-to-register stage inside the tile must carry enough logic that the slowest
 and the fastest differ by no more than 182 ps (20% of the period). We merge thin steps
 instead of spreading them out, which is why the align step sits in front of R1 and the

@@ -10,14 +10,14 @@ utilization (40.0% in R17) stays below the specification's 52%.
 The zones of the routed R17 layout were measured first, counting each cell by the zone of
 its centre, with fillers and decap cells aside:
 
-============  =======  ======================================  ==========
-zone          size     cells                                   rows filled
-============  =======  ======================================  ==========
-west strip    8.37 um  5,805 um2, 2,387 um2 of it hold buffers  82.5%
-east strip    2.59 um  604 um2                                 32.7%
-north band    4.32 um  170 um2                                 33.3%
-middle band   88.56 um 615 um2 beside the SRAM (1,404.5 um2)   6.5%
-============  =======  ======================================  ==========
+============  ========  =========================================  ===========
+zone          size      cells                                      rows filled
+============  ========  =========================================  ===========
+west strip    8.37 um   5,805 um2, 2,387 um2 of it hold buffers    82.5%
+east strip    2.59 um   604 um2                                    32.7%
+north band    4.32 um   170 um2                                    33.3%
+middle band   88.56 um  615 um2 beside the SRAM (1,404.5 um2)      6.5%
+============  ========  =========================================  ===========
 
 Widths are west strip, east strip, middle band and north band. The east strip's least
 width is a tap and the widest egress flop after repair (SDFHx2) plus the ten sites cut

@@ -32,6 +32,13 @@ R14    rtu_top    sign-off         \-157      \-2,917    +0     none      0     
 R15    rtu_top    sign-off         \-222      \-7,923    +7     none      0      6,944      54,403   f46f196, `R15`_
 R16    rtu_top    route            \-218      \-42,146   \-3    none      0      6,622      47,292   cca8782, `R16`_
 R17    rtu_top    slack, slew      \-196      \-3,907    \-41   none      \-     7,193      53,483   790dc55, `R17`_
+R18    rtu_top    slack, clocks    \-32       \-64       +7     none      \-     6,931      52,561   0f2f008, `R18`_
+R18b   rtu_top    slack, slew      \-53       \-2,738    \-19   none      \-     6,904      51,483   (91a2b70), `R18`_
+R18c   rtu_top    slack, slew      \-45       \-363      \-0    none      \-     6,779      51,734   (91a2b70), `R18`_
+R19    rtu_top    route (trials)   \-69       \-         0      none      \-     6,920      \-       b9bac3b, `R19`_
+R20    rtu_top    slack, slew      \-466      \-555      \-6    none      \-     6,816      50,476   (91a2b70), `R18`_
+R21    rtu_top    slack, clocks    \-476      \-1,193    \-92   none      \-     7,141      54,970   (91a2b70), `R21`_
+R23    rtu_top    sign-off         +21        0          +8     none      0      7,493      60,000   91a2b70, `R23`_
 =====  =========  ===============  =========  =========  =====  ========  =====  =========  =======  =========================
 
 Function runs, by the sign-off command on the RTL (F01 to F04) and by the project's own
@@ -65,6 +72,10 @@ F06    bench, coverage, mutants (tile);     tile bench catches survivor 92 (cont
 .. _R15: R15_top_bumps.rst
 .. _R16: R16_top_fill_north.rst
 .. _R17: R17_top_scan_budget.rst
+.. _R18: R18_top_rank2_valid.rst
+.. _R19: R19_top_utilization.rst
+.. _R21: R21_top_designed_tree.rst
+.. _R23: R23_top_eco.rst
 .. _F02: F02_mutants.rst
 .. _F04: F04_mutants.rst
 .. _F06: F06_mutant_survivors.rst
