@@ -32,7 +32,7 @@ flow's setup WNS (final)        -85.2 ps            0.0 ps
 sign-off setup, SS func         -196 ps, 66 ends    +20.7 ps
 sign-off hold, worst            -41 ps (SS)         +8.4 ps
 slew over 320 ps                17 pins             0
-port registers, worst corner    58.4 ps (R15)       see the excerpt
+port registers, worst corner    58.4 ps (R15)       41.0 ps (SS)
 hold cells in the layout        26,003              34,575
 ==============================  ==================  ==================
 
@@ -43,5 +43,16 @@ share only at the root (design review, CR-1). Scheduling the port registers coul
 remove that need, and the kit's delay cells took as many cells (R18). The count is
 higher than R17's because the ECO pads to a 10 ps margin on sign-off's wires.
 
-The excerpt of the sign-off report is in ``runs/reports/rtu_top_signoff_R23.txt`` and of
-flat timing in ``runs/reports/flat_timing_R23.txt``.
+Verdicts: the tile's whole run gives SIGNOFF PASS. The top's first whole run passed every
+check but ``levels``, which found the tile's report older than the top's new RTL; after
+the tile's run, a second whole run of the top on the same layout gave SIGNOFF PASS
+(setup +20.7 ps, hold +8.4 ps, port registers within 41.0 ps of the mean, IR drop
+0.51% and 1.02%, 0 judged DRC markers). Flat timing meets setup and hold in func and
+shift at SS and FF (+13.8 ps and +4.2 ps; the paths from the top into the tiles +55.3 ps,
+R15: -94.6 ps), and fails only on the tap-to-tap skew of 30.5 ps at SS and 28.4 ps at FF.
+The project's checks on these layouts all pass (floorplan, SLVT 32.7% and 2.0%, fanout
+26, stage balance 23.7 ps, bump sources, four-state, the flush of all 34 chains, latency
+and throughput).
+
+The excerpts are ``runs/reports/rtu_top_signoff_R23.txt``,
+``runs/reports/rtu_tile_signoff_R23.txt`` and ``runs/reports/flat_timing_R23.txt``.

@@ -11,16 +11,18 @@ around a middle band that holds the SRAM, inside the top level `rtu_top`, target
 
 <img src="doc/images/rtu_top_routed.png" alt="routed top: 16 tiles and the SRAM in the middle band" height="400"> <img src="doc/images/rtu_tile_routed.png" alt="routed tile" height="200">
 
-*Left, the routed top of run R15 (125.17 x 991.44 um): tiles 0 to 7 above the middle
+*Left, the routed top of run R23 (125.17 x 991.44 um): tiles 0 to 7 above the middle
 band, the SRAM on its west side, tiles 8 to 15 below, the long nets on M7 over the west
 strip and the tiles. Right, the routed tile of run R11 (114.21 x 56.16 um). Both made by
 `make tile-final-image top-final-image`.*
 
-The design is **not signed off**. The tile is routed and signs off (SIGNOFF PASS, run R11,
-again on the layout of commit 5e27747). The top is routed to GDS with no routing marker
-and no judged DRC marker, its IR drop, equivalence and hold pass, and its whole sign-off
-run (R15) fails on setup timing, port skew, slew and a missing scan budget; the open list
-below and `signoff/pending` give each item.
+Both levels sign off: the sign-off command's whole runs give SIGNOFF PASS for the tile
+and for the top on the layouts of run R23 (commit 91a2b70), with the tile run first, as
+`make signoff` runs them. Two of the specification's targets are not met and stay open:
+the tap-to-tap skew of the tiles' clock pins in flat timing (30.5 ps against 20 ps), and
+the top's utilization (41.4% against 52%, which the specification shows cannot be reached
+with the SRAM at R0). `make signoff` from a clean checkout has not been run on this
+commit; it would also fail on the first of these, which flat timing checks.
 
 ## Targets
 
@@ -29,59 +31,56 @@ figures are the sign-off command's; flow figures are the layout stages' own.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | tile: sign-off setup slack +33 ps; top: -222 ps at SS (178 ends, R15; -157 ps in R14, -196 ps in R17), -36 ps at TT, met at FF | R11 b696c35, R15 f46f196, R17 790dc55 |
-| hold at SS, TT and FF | met | tile: +10 ps; top: +7.3 ps at FF (R15), -41 ps at SS on the layout of R17 | R11 b696c35, R15 f46f196, R17 790dc55 |
-| flat timing across the hierarchy, func and shift | met at SS and FF | func setup -208.7 ps at SS, hold +10.1 ps at FF; shift sessions now run | R15 f46f196 |
-| tap-to-tap skew of the tiles' clock pins | at most 20 ps at SS and FF | 51.6 ps at SS, 40.0 ps at FF | R15 f46f196 |
-| port registers' clock window | 5% of the period around the mean | 58.4 ps at FF (8 registers over) | R15 f46f196 |
-| configuration clock | 5 ns, asynchronous | met at sign-off | R15 f46f196 |
-| latency, port to port | one value, at most 20 cycles | 12 for every pair | F01 f8b6b8a, R15 f46f196 |
-| throughput | 16 pairs a cycle less fill cycles | 15.75 pairs a cycle at a fill fraction of 1/64 (1.000 of the bound) | F01 f8b6b8a, R15 f46f196 |
-| lanes | 12 to 16, nearest 460,000 cells | 16 (458,578 cells by the sign-off's count of both levels) | R01 f8b6b8a, R15 f46f196 |
-| tile stage balance | at most 182 ps | 23.7 ps, routed | R15 f46f196 |
-| fanout of rotation, exponent, error-bound registers | at most 32 loads | at most 26, routed | R15 f46f196 |
-| SLVT share | at most 35% of cells | tile 32.7%, top 1.5%, routed | R15 f46f196 |
-| utilization | tile 60%, top 52% | tile 67.7%, top 40.0% routed | R15 f46f196 |
-| channels between tiles | at most 10 um | 0 (tiles abut) | R15 f46f196 |
-| outline | about 1:8; die_area_um2 at most 124,101 from the RTL freeze | 125.17 x 991.44 um (124,101 um2), 1:7.9 | R15 f46f196 |
-| routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile signals M2-M5 with M6 for its supply pins; top M2-M7 | R11, R15 |
-| static IR drop | 0.5% tile, 1.5% top | tile passes; top 0.53% VDD, 1.02% VSS, fed at the bumps | R11 b696c35, R15 f46f196 |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers at both levels; LVS passes (traced) | R11 b696c35, R15 f46f196 |
-| RTL coverage | 90% of lines and branches | 100% and 100% | R15 f46f196 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30, tile 28 of 30 and 20 of 20; the four survivors are proved equivalent | F06 e429301 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL | R11, R15 f46f196 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | tile: sign-off setup slack +33 ps; top: +20.7 ps at SS, met at TT and FF (R23; R17: -196 ps) | R11 b696c35, R23 91a2b70 |
+| hold at SS, TT and FF | met | tile: +10 ps; top: +8.4 ps (R23; R17: -41 ps) | R11 b696c35, R23 91a2b70 |
+| flat timing across the hierarchy, func and shift | met at SS and FF | met in func and shift at SS and FF: setup +13.8 ps (func, SS), hold +4.2 ps (func, FF); the paths from the top into the tiles +55.3 ps (R15: -94.6 ps) | R23 91a2b70 |
+| tap-to-tap skew of the tiles' clock pins | at most 20 ps at SS and FF | 30.5 ps at SS, 28.4 ps at FF in flat timing (R15: 51.6 and 40.0); the planned trees built by a script matched the pins to 11.8 and 7.7 ps at global route but failed the port window at sign-off (R21) | R23 91a2b70, R21 |
+| port registers' clock window | 5% of the period around the mean | 41.0 ps at SS, 31.2 ps at TT, 25.2 ps at FF from the mean (R15: 58.4 ps at FF) | R23 91a2b70 |
+| configuration clock | 5 ns, asynchronous | met at sign-off | R23 91a2b70 |
+| latency, port to port | one value, at most 20 cycles | 12 for every pair | F01 f8b6b8a, R23 91a2b70 |
+| throughput | 16 pairs a cycle less fill cycles | 15.75 pairs a cycle at a fill fraction of 1/64 (1.000 of the bound) | F01 f8b6b8a, R23 91a2b70 |
+| lanes | 12 to 16, nearest 460,000 cells | 16 (458,461 cells by the sign-off's count of both levels) | R01 f8b6b8a, R23 91a2b70 |
+| tile stage balance | at most 182 ps | 23.7 ps, routed | R23 91a2b70 |
+| fanout of rotation, exponent, error-bound registers | at most 32 loads | at most 26, routed | R23 91a2b70 |
+| SLVT share | at most 35% of cells | tile 32.7%, top 2.0%, routed | R23 91a2b70 |
+| utilization | tile 60%, top 52% | tile 67.7%, top 41.4% routed; with the SRAM at R0 the top's bound is 46.4% (specification, Floorplan) | R23 91a2b70, R19 |
+| channels between tiles | at most 10 um | 0 (tiles abut) | R23 91a2b70 |
+| outline | about 1:8; die_area_um2 at most 124,101 from the RTL freeze | 125.17 x 991.44 um (124,101 um2), 1:7.9 | R23 91a2b70 |
+| routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile signals M2-M5 with M6 for its supply pins; top M2-M7 | R11, R23 |
+| static IR drop | 0.5% tile, 1.5% top | tile passes; top 0.51% VDD, 1.02% VSS, fed at the bumps | R11 b696c35, R23 91a2b70 |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers at both levels; LVS passes (traced) | R11 b696c35, R23 91a2b70 |
+| RTL coverage | 90% of lines and branches | 100% and 100% | R23 91a2b70 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30, tile 28 of 30 and 20 of 20; the survivors are proved equivalent | F06 e429301, R23 91a2b70 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF PASS (R15: FAIL) | R23 91a2b70 |
 
 ## Status
 
-Closed: the specification and review table, the bit-exact reference model and its tests
-against exact arithmetic, the RTL of both levels (frozen at 837c62f, the RTL of every
-routed run; a later change needs a reason from a report, a review or a failing test),
-the top-level testbench (all 12 runs
-pass, 28 of 30 mutants caught), constraints by mode, the sign-off configurations, the
-lane count, and the tile: routed, with views written from its extracted wires one corner
-a session, and signed off (R11).
+Closed: the specification and review tables, the bit-exact reference model and its tests
+against exact arithmetic, the RTL of both levels (the top's changed once after the freeze
+at 837c62f, with its reason from run R15: the group valid is registered once and each
+lane qualifies its pair at rank 2), the top-level testbench (all 12 runs pass, 28 of 30
+mutants caught, the other two proved equivalent), constraints by mode, the sign-off
+configurations, the lane count, and the tile: routed, with views written from its
+extracted wires one corner a session, and signed off.
 
-Closed in the last runs: the top's long nets have chains of strong repeaters in the
-strips (R14, R15), the supply grid is fed at the bumps and meets the drop limit (R15), the
-V1.S.1 markers are gone (R14), equivalence and the RTL comparison pass at the tiles' scan
-pins (R14), and every surviving mutant is either caught by the tile's own bench or proved
-equivalent (F06).
+Closed in the last runs (R18 to R23): the top's setup, hold and slew at every corner and
+mode (the group valid at rank 2, the scan pins beside their chains, the fill registers by
+their pins with their decoder held in the middle band, chains planned from legal places,
+and a post-route ECO on wires extracted as sign-off extracts them), the port registers'
+window and the functional scan budget. The design review's third reading (CR-1 to CR-10)
+lists what was found in the changed plan.
 
-Open, each also listed in `signoff/pending` with its figure:
+Open (the first two also in `signoff/pending` with their figures):
 
-* the top's timing: hold at the layout of the current commit (-41 ps at SS on scan links,
-  R17, judged for slack and slew only), which R15 met, and setup at SS (R15): input paths that hold repair padded for the fast
-  corner (the group valid and the fill ports), the scan_in ports to the southern tiles,
-  and the ray inputs by a few ps; about 7,200 hold buffers go onto the ray inputs in every
-  run, because the rank-1 registers are clocked after the mean at FF;
-* the port registers' clock window (58.4 ps at FF) and 21 slew misses, both at the fill
-  index register, which the fill gate clocks from the north band; moving the register
-  there spread its decoder and failed worse (R16), so it needs a clock gate of its own;
-* the functional budget of the scan ports, now a tenth of the period each way, which
-  R15 did not yet have;
-* the tap-to-tap skew of the tiles' clock pins (51.6 ps at SS), which needs the plan's
-  balanced west tree, and flat timing of the top's own paths;
-* the top's utilization, which the R0 SRAM and the narrow strips hold under 52%.
+* the tap-to-tap skew of the tiles' clock pins: 30.5 ps at SS and 28.4 ps at FF in flat
+  timing against 20 ps (R23). The flow uses the tree builder; the planned trunks, built by
+  a script, matched the pins at global route but missed the port registers' window at
+  sign-off (R21);
+* the top's utilization, 41.4% routed against 52% (R23). With the SRAM at R0 the bound
+  is 46.4% (specification, section Floorplan), and trials of the least strips and bands
+  reached 40.8% (R19);
+* the hold cells: about 34,600 in the routed top (R23), since each ray input needs about
+  50 ps at FF against the register its delay counts from (design review, CR-1).
 
 ## Use
 
@@ -89,8 +88,8 @@ Open, each also listed in `signoff/pending` with its figure:
                        # tile and top through placement, equivalence, early sign-off,
                        # floorplan, fanout, four-state and scan flush checks, and the
                        # proofs of the equivalent mutants
-                       # (11 minutes on a fresh clone with an empty HOME at commit
-                       # 790dc55, passing)
+                       # (12 minutes on a fresh clone with an empty HOME at commit
+                       # 517d9f7, passing)
     make               # both levels from their sources to GDS, in build/
     make signoff       # the same, then the whole sign-off run of the tile and of the
                        # top and the project's checks on the routed design; it runs
