@@ -1,5 +1,5 @@
-# Project checks by simulation: the top's RTL from an all-X start, and a
-# scan flush of each placed netlist
+# Project checks by simulation: the top's RTL and routed netlist from an
+# all-X start, and a scan flush of each placed netlist
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -8,7 +8,7 @@ PYTHON       ?= python3
 CHECKS        := build/checks
 CHECK_THREADS := 4
 
-.PHONY: four-state scan-flush-tile scan-flush-top scan-flush-routed
+.PHONY: four-state four-state-routed scan-flush-tile scan-flush-top scan-flush-routed
 
 # The kit's models are of the RVT cells, and the design uses LVT and SLVT:
 # renamed copies are made at run time.
@@ -25,14 +25,22 @@ $(CHECKS)/kit/%_SL.v: $(KIT_MODEL_DIR)/%.v
 	@mkdir -p $(@D)
 	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
-# four-state simulation of the RTL, with the shortest reset and a long one
-FOUR_STATE := $(CHECKS)/four_state
+# four-state simulation of the RTL, and of the routed top with the tile's
+# own netlist, each with the shortest resets and long ones
+FOUR_STATE        := $(CHECKS)/four_state
+FOUR_STATE_ROUTED := $(CHECKS)/four_state_routed
+FOUR_STATE_RUNS   := --run short=+reset_edges=1 --run long=+reset_edges=40 --timeout 600
+ROUTED_NETLISTS   := build/rtu_tile/rtu_tile.final.v build/rtu_top/rtu_top.final.v
 
 four-state: $(CHECK_KIT_L)
-	$(PYTHON) scripts/four_state_check.py --out $(FOUR_STATE) \
-	  --run short=+reset_edges=1 --run long=+reset_edges=40 \
+	$(PYTHON) scripts/four_state_check.py --out $(FOUR_STATE) $(FOUR_STATE_RUNS) \
 	  --simulate "$(call SIMULATE_COMMAND,$(FOUR_STATE)/files.f,four_state_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS))" \
 	  tb/four_state_tb.sv tb/models/fakeram_256x128.v $(sort $(wildcard rtl/*.sv)) $(CHECK_KIT_L)
+
+four-state-routed: $(CHECK_KIT_L) $(CHECK_KIT_SL)
+	$(PYTHON) scripts/four_state_check.py --out $(FOUR_STATE_ROUTED) $(FOUR_STATE_RUNS) \
+	  --simulate "$(call SIMULATE_COMMAND,$(FOUR_STATE_ROUTED)/files.f,four_state_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS)) $(SIMULATE_NETLIST)" \
+	  tb/four_state_tb.sv tb/models/fakeram_256x128.v $(CHECK_KIT_L) $(CHECK_KIT_SL) $(ROUTED_NETLISTS)
 
 # scan flush of the placed netlists, or with SCAN_STAGE=final of the routed
 # ones, the top with the tile's own netlist

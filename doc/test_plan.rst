@@ -138,6 +138,119 @@ The proofs cover the slab, resolve, normalize and divider modules. That the tile
 their values through its registers unchanged, and keeps only the result of a valid slot,
 is read from the tile's RTL and not proved.
 
+Four-state simulation
+=====================
+
+``tb/four_state_tb.sv`` starts ``rtu_top`` with every register and the SRAM array unknown and
+checks that the resets alone make the outputs known, and keep them known through traffic and
+later resets. ``make four-state`` runs it on the RTL. ``make four-state-routed`` runs it on
+the routed top (``build/rtu_top/rtu_top.final.v``) with the tile's routed netlist
+(``build/rtu_tile/rtu_tile.final.v``) in every lane, the SRAM model and the kit's cell models
+at zero delay, in the LVT and SLVT copies that the scan flush also uses. Each target runs the
+bench twice, with every reset held for one edge of its own clock (``short``) and for 40
+(``long``), and keeps the logs in ``build/checks/four_state`` and
+``build/checks/four_state_routed``.
+
+A run applies four resets and sends traffic after each of them:
+
+==============================  ==========================================================
+reset                           traffic
+==============================  ==========================================================
+both, at power-up               idle, then two fills, 8 groups on all 16 lanes, the sparse
+                                pattern below and 8 register accesses
+core alone                      asserted under groups on every lane with a read of GROUPS
+                                on its way to the core, and groups go on while it is held;
+                                then fills, 2 full groups and a read
+configuration alone             asserted two configuration cycles into a read of PAIRS
+                                while the sparse pattern runs; the read is issued again
+                                after it
+both, together                  asserted under groups and during a write to CONTROL; then
+                                fills, 4 full groups, the sparse pattern and 8 accesses
+==============================  ==========================================================
+
+The sparse pattern is a group on one lane, a fill followed at the next edge by a group on
+the filled entry, groups on lanes 0x5a5a, 0x8421 and 0x8000, a group and a fill at the same
+edge, a group on an entry never filled (lanes 0xf00f), a group with no lane valid and one on
+lane 8.
+
+In the middle of every core cycle the bench judges the outputs. Here k is the first edge of
+its own clock that sampled the latest reset of a domain.
+
+==================================  ========================================================
+output                              judged
+==================================  ========================================================
+``res_valid``                       known from core edge k+4 of the power-up reset on, and
+                                    0 from k+4 of each core reset until the next group
+``res_hit``, ``res_distance``,      known on every lane from core edge k+6 of the power-up
+``res_tag``                         reset on, 0 on a lane whose ``res_valid`` is 0, and
+                                    ``res_distance`` 0 wherever ``res_hit`` is 0
+``reg_ack``, ``reg_rdata``          known from configuration edge k+2 of the power-up reset
+                                    on, and 0 from k+2 of each configuration reset until
+                                    the next request
+==================================  ========================================================
+
+The data outputs are judged on every lane, not only where the valid flag is 1, because the
+interface holds them at 0 while it is 0. So that a quiet design cannot pass, the bench also
+counts the results of each pattern against the pairs sent, reads ID, GROUPS, PAIRS, STATUS
+and CONTROL against the traffic since the last core reset, and requires an unknown output
+before the power-up reset has acted. It prints a line for each reset with the failures seen
+up to the next one, and one verdict line.
+
+``scripts/four_state_check.py`` passes a run only when the simulator exits with 0, the log
+has no error line and exactly one verdict line, and that verdict is a pass over at least two
+resets. A missing source, a simulator that does not start and a run still going after 600 s
+fail the target. On R23's netlists a routed run takes about 2 s on four threads, compilation
+included, and 0.8 GB.
+
+The check was seen to fail on these inputs:
+
+============================================  ===============================================
+input                                         result
+============================================  ===============================================
+the routed top with the D input of lane 3's   both runs fail after every reset: ``res_valid``
+egress reset register tied to X (a copy)      bit 3 and lane 3's data unknown under traffic
+``+inject_x=ray_valid``, X on ``ray_valid``   both targets fail: every ``res_valid`` unknown
+for one cycle                                 when that group's results are due
+``+inject_x=reg_req``, X on ``reg_req`` for   the routed run fails (``reg_ack`` and
+one configuration cycle                       ``reg_rdata`` unknown); the RTL run passes
+the routed top's netlist missing              ``four-state: missing source``, before any run
+a truncated netlist                           simulator error, exit 1, no verdict line
+the simulator's own time limit, short of the  exit 1, no verdict line
+bench's end
+a time-out of 1 s                             ``no end after 1 s``
+============================================  ===============================================
+
+The RTL run is optimistic where an unknown value decides an ``if``: the else branch is taken
+and the register keeps a known value, as the ``reg_req`` case shows. The cell models of the
+routed run do not have this blind spot (the SRAM model, which is behavioural, still has it),
+which is why both runs are kept.
+
+Known failure on R23
+--------------------
+
+On R23's netlists the long run passes and the short run fails, with 68 failures after the
+power-up reset and none after the other three. With one-edge resets the core leaves reset at
+core edge 6, about 5 ns after power-up, while the configuration reset takes effect only at
+configuration edge 3, at about 14 ns. Until then the register port's forward flag and request
+registers hold their power-up values, and the core's access engine reads the flag through its
+synchronizer. In the netlist the count enable of CONTROL becomes unknown at core edge 6, so
+GROUPS and PAIRS read back unknown. In silicon the flag and the request are each 0 or 1, so
+the core may perform one access that was never requested, and a write of 0 to CONTROL stops
+every counter until the next core reset. With the register port forced at time 0 to such a
+forwarded write, the RTL reads GROUPS as 0 after 16 groups. On the netlist, resets held for
+12 edges still fail and resets held for 14 or 16 edges pass.
+
+The interface description (*Archerfish-RTU interface*, section Resets) lets either reset be
+applied alone and sets no order between them, so this is a gap between the design and the
+interface. It closes either in the RTL, with the core ignoring the forward flag until the
+configuration side has been reset, or in the interface, by requiring the core reset to be
+held until the configuration reset has taken effect. Until then the short routed run stays
+in and fails.
+
+What the check does not cover: test mode and scan shift (``test_mode`` and ``scan_en`` stay
+at 0), ``scan_out``, any timing (the cell models run at zero delay), internal state that does
+not reach an output, and other phases between the two clocks, which keep one phase here.
+
 Layout and project scripts
 ==========================
 
@@ -151,5 +264,6 @@ fanout of the broadcast registers   32 loads at most                            
 top clock tree report at SS and FF  DR-9, and the east-strip tree of SR-5       not yet
 flat timing across the hierarchy    the tile's port budgets                     not yet
 scan shift simulation               every chain flushes                         CI
-four-state simulation               no control output unknown after reset       CI
+four-state simulation of the RTL    no control output unknown after a reset     CI
+four-state simulation, routed top   the same on the routed netlists             not yet
 ==================================  ==========================================  ===========
