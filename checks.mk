@@ -8,7 +8,7 @@ PYTHON       ?= python3
 CHECKS        := build/checks
 CHECK_THREADS := 4
 
-.PHONY: four-state four-state-routed scan-flush-tile scan-flush-top scan-flush-routed
+.PHONY: four-state four-state-routed four-state-powerup-order scan-flush-tile scan-flush-top scan-flush-routed
 
 # The kit's models are of the RVT cells, and the design uses LVT and SLVT:
 # renamed copies are made at run time.
@@ -26,7 +26,8 @@ $(CHECKS)/kit/%_SL.v: $(KIT_MODEL_DIR)/%.v
 	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
 # four-state simulation of the RTL, and of the routed top with the tile's
-# own netlist, each with the shortest resets and long ones
+# own netlist, each with the shortest resets and long ones, the power-up
+# in the interface's order
 FOUR_STATE        := $(CHECKS)/four_state
 FOUR_STATE_ROUTED := $(CHECKS)/four_state_routed
 FOUR_STATE_RUNS   := --run short=+reset_edges=1 --run long=+reset_edges=40 --timeout 600
@@ -40,6 +41,16 @@ four-state: $(CHECK_KIT_L)
 four-state-routed: $(CHECK_KIT_L) $(CHECK_KIT_SL)
 	$(PYTHON) scripts/four_state_check.py --out $(FOUR_STATE_ROUTED) $(FOUR_STATE_RUNS) \
 	  --simulate "$(call SIMULATE_COMMAND,$(FOUR_STATE_ROUTED)/files.f,four_state_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS)) $(SIMULATE_NETLIST)" \
+	  tb/four_state_tb.sv tb/models/fakeram_256x128.v $(CHECK_KIT_L) $(CHECK_KIT_SL) $(ROUTED_NETLISTS)
+
+# The one-edge power-up with no order between the resets, on the routed top
+# alone (the RTL run does not see the hazard). It is a known miss and fails.
+FOUR_STATE_POWERUP := $(CHECKS)/four_state_powerup_order
+
+four-state-powerup-order: $(CHECK_KIT_L) $(CHECK_KIT_SL)
+	$(PYTHON) scripts/four_state_check.py --out $(FOUR_STATE_POWERUP) \
+	  --run "powerup_order=+reset_edges=1 +powerup=unordered" --timeout 600 \
+	  --simulate "$(call SIMULATE_COMMAND,$(FOUR_STATE_POWERUP)/files.f,four_state_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS)) $(SIMULATE_NETLIST)" \
 	  tb/four_state_tb.sv tb/models/fakeram_256x128.v $(CHECK_KIT_L) $(CHECK_KIT_SL) $(ROUTED_NETLISTS)
 
 # scan flush of the placed netlists, or with SCAN_STAGE=final of the routed

@@ -1,13 +1,14 @@
-=====================
+=============
 Design review
-=====================
+=============
 
 The plan was reviewed before design work by readers who had no part in it and had only
 the requirements and the plan. They worked concrete cases through it and reported the
 faults they could show. A second reading later added the cases SR-1 to SR-5, and a third,
 of the changes made for timing closure (the group valid qualified at rank 2, the fill
 index register's place, the scan pins beside their chains, the designed clock
-trees and the port-register schedule), added CR-1 to CR-10. Each row
+trees and the port-register schedule), added CR-1 to CR-10. CR-11 was found by a
+simulation run, not by a reading. Each row
 gives the failing case, its severity, what was changed, and the test or run that covers
 it. Bench runs are named by their plusargs (``test=arith``), model tests by their class.
 
@@ -234,4 +235,18 @@ it. Bench runs are named by their plusargs (``test=arith``), model tests by thei
      - The integration notes and the interface description give the new pin plan and the
        scan ports' functional budget.
      - the project's floorplan check (pin sides)
+   * - CR-11
+     - Power-up with each reset released one edge later on its own clock: the core leaves
+       reset at core edge 6, about 5 ns in, but the configuration reset clears the register
+       port's forward flag only at configuration edge 3, at about 14 ns. The core reads the
+       flag from power-up, so it may perform an access nobody requested, and a write of 0 to
+       CONTROL stops every counter. Found by the routed four-state run on R23's netlists
+       (CONTROL's count enable and GROUPS unknown); the RTL run does not show it.
+     - high
+     - The interface description requires at power-up that ``rst_n`` be first sampled high
+       no earlier than the first core edge after configuration edge k+2 of the
+       configuration reset. The four-state bench follows this rule, and the run that shows
+       the hazard is kept as a listed miss.
+     - ``make four-state-routed`` (power-up at the rule's minimum); ``make
+       four-state-powerup-order``, which fails
 

@@ -1,6 +1,6 @@
-==============================
+========================
 Archerfish-RTU interface
-==============================
+========================
 
 This is what a user of ``rtu_top`` sees at its ports and registers, given fully enough to
 verify the unit from. The arithmetic of a pair is defined bit-exactly by the reference
@@ -211,6 +211,15 @@ specified. The acknowledge of one request is never taken as the acknowledge of t
 
 Resets
 ======
+
+At power-up both resets must be asserted, with both clocks running, and the core reset
+must be held until the configuration reset has taken effect. If configuration edge k is
+the first to sample ``cfg_rst_n`` low, ``rst_n`` may first be sampled high at the first
+core edge after configuration edge k+2 (10 ns after edge k) or later. The reason is that
+the register port's forward flag is cleared only by the configuration reset, and the core
+reads that flag as soon as it leaves reset, so a flag left over from power-up would start
+an access that was never requested. After power-up either reset may be applied alone, as
+the tables below give.
 
 Each reset alone:
 

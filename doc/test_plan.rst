@@ -151,13 +151,29 @@ bench twice, with every reset held for one edge of its own clock (``short``) and
 (``long``), and keeps the logs in ``build/checks/four_state`` and
 ``build/checks/four_state_routed``.
 
+Both runs of each target follow the power-up rule of the interface description (*Archerfish-RTU
+interface*, section Resets): with ``cfg_rst_n`` first sampled low at configuration edge k,
+``rst_n`` is first sampled high no earlier than the first core edge after configuration
+edge k+2. The ``short`` run applies the rule at its minimum. It holds ``cfg_rst_n`` for one
+configuration edge and holds ``rst_n`` until configuration edge 3 (k+2, with k = 1), where
+the configuration reset takes effect, and releases it right at that edge, so core edge 16 is the first to
+sample it high. The ``long`` run meets the rule with its 40 edges, as its core reset is
+released at core edge 41, about 37 ns after power-up. The later resets are applied one at
+a time or together, which the interface allows in any order.
+
+``make four-state-powerup-order`` runs the bench once more on the routed top, as the run
+``powerup_order`` (``+powerup=unordered``), with the one-edge power-up and no order between
+the two resets. It is a listed miss, kept to show the hazard that the rule closes, and its
+logs are in ``build/checks/four_state_powerup_order``. The RTL run is blind to this hazard
+(it passes with ``+powerup=unordered``), so the target has no RTL run.
+
 A run applies four resets and sends traffic after each of them:
 
 ==============================  ==========================================================
 reset                           traffic
 ==============================  ==========================================================
-both, at power-up               idle, then two fills, 8 groups on all 16 lanes, the sparse
-                                pattern below and 8 register accesses
+both, at power-up, in the       idle, then two fills, 8 groups on all 16 lanes, the sparse
+interface's order               pattern below and 8 register accesses
 core alone                      asserted under groups on every lane with a read of GROUPS
                                 on its way to the core, and groups go on while it is held;
                                 then fills, 2 full groups and a read
@@ -202,7 +218,9 @@ resets. A missing source, a simulator that does not start and a run still going 
 fail the target. On R23's netlists a routed run takes about 2 s on four threads, compilation
 included, and 0.8 GB.
 
-The check was seen to fail on these inputs:
+The check was seen to fail on these inputs, each run again on R23's netlists after the
+bench took up the power-up rule, with ``+reset_edges=1`` and ``+reset_edges=40`` where two
+runs are named:
 
 ============================================  ===============================================
 input                                         result
@@ -211,45 +229,56 @@ the routed top with the D input of lane 3's   both runs fail after every reset: 
 egress reset register tied to X (a copy)      bit 3 and lane 3's data unknown under traffic
 ``+inject_x=ray_valid``, X on ``ray_valid``   both targets fail: every ``res_valid`` unknown
 for one cycle                                 when that group's results are due
-``+inject_x=reg_req``, X on ``reg_req`` for   the routed run fails (``reg_ack`` and
-one configuration cycle                       ``reg_rdata`` unknown); the RTL run passes
+``+inject_x=reg_req``, X on ``reg_req`` for   both routed runs fail (``reg_ack`` and
+one configuration cycle                       ``reg_rdata`` unknown); both RTL runs pass
 the routed top's netlist missing              ``four-state: missing source``, before any run
 a truncated netlist                           simulator error, exit 1, no verdict line
-the simulator's own time limit, short of the  exit 1, no verdict line
+the simulator's own time limit, short of the  exit 1, no verdict line (``short`` run only)
 bench's end
-a time-out of 1 s                             ``no end after 1 s``
+a time-out of 1 s                             ``no end after 1 s`` (``short`` run only)
 ============================================  ===============================================
 
 The RTL run is optimistic where an unknown value decides an ``if``: the else branch is taken
-and the register keeps a known value, as the ``reg_req`` case shows. The cell models of the
-routed run do not have this blind spot (the SRAM model, which is behavioural, still has it),
-which is why both runs are kept.
+and the register keeps a known value, as the ``reg_req`` case and the power-up order below
+show. The cell models of the routed run do not have this blind spot (the SRAM model, which
+is behavioural, still has it), which is why both runs are kept.
 
-Known failure on R23
---------------------
+Power-up order, a listed miss
+-----------------------------
 
-On R23's netlists the long run passes and the short run fails, with 68 failures after the
-power-up reset and none after the other three. With one-edge resets the core leaves reset at
-core edge 6, about 5 ns after power-up, while the configuration reset takes effect only at
-configuration edge 3, at about 14 ns. Until then the register port's forward flag and request
-registers hold their power-up values, and the core's access engine reads the flag through its
-synchronizer. In the netlist the count enable of CONTROL becomes unknown at core edge 6, so
-GROUPS and PAIRS read back unknown. In silicon the flag and the request are each 0 or 1, so
-the core may perform one access that was never requested, and a write of 0 to CONTROL stops
-every counter until the next core reset. With the register port forced at time 0 to such a
-forwarded write, the RTL reads GROUPS as 0 after 16 groups. On the netlist, resets held for
-12 edges still fail and resets held for 14 or 16 edges pass.
+Before the bench took up the power-up rule, its ``short`` run released each reset one edge
+after power-up on its own clock. On R23's netlists that run failed, with 68 failures after
+the power-up reset and none after the other three, while the RTL run passed. The core
+leaves such a reset at core edge 6, about 5 ns after power-up, but the configuration reset
+takes effect only at configuration edge 3, at about 14 ns. Until then the register port's
+forward flag and its request registers hold their power-up values, and the core's access
+engine reads the flag through its synchronizer. In the netlist the count enable of CONTROL
+becomes unknown at core edge 6, so GROUPS and PAIRS read back unknown. In silicon the flag
+and the request are each 0 or 1, so the core may perform one access that was never
+requested, and a write of 0 to CONTROL stops every counter until the next core reset. With
+the register port forced at time 0 to such a forwarded write, the RTL reads GROUPS as 0
+after 16 groups.
 
-The interface description (*Archerfish-RTU interface*, section Resets) lets either reset be
-applied alone and sets no order between them, so this is a gap between the design and the
-interface. It closes either in the RTL, with the core ignoring the forward flag until the
-configuration side has been reset, or in the interface, by requiring the core reset to be
-held until the configuration reset has taken effect. Until then the short routed run stays
-in and fails.
+No RTL can give registers that have not yet been reset a known value, so the gap is closed
+in the interface: its power-up rule now requires the core reset to be held until the
+configuration reset has taken effect. The rule leaves two core edges of margin, since the
+core first acts on the flag as sampled two edges after ``rst_n`` is first sampled high. On
+the netlist, a power-up with no order and resets held for 12 edges (``rst_n`` first sampled
+high at core edge 13) fails in the same way, and one held for 14 edges (core edge 15, just
+before configuration edge 3) passes.
+
+The ``powerup_order`` run of ``make four-state-powerup-order`` keeps the old one-edge
+power-up. It fails on R23's netlists with the same 68 failures after the power-up reset and
+none after the other three: ``reg_ack`` rises with ``reg_rdata`` partly unknown, and GROUPS
+reads back unknown. It shows what a system that breaks the rule would see, and it is kept
+as it is, failing, as long as the design reads the forward flag this way. ``make
+four-state`` and ``make four-state-routed`` follow the rule and pass on R23's netlists.
 
 What the check does not cover: test mode and scan shift (``test_mode`` and ``scan_en`` stay
 at 0), ``scan_out``, any timing (the cell models run at zero delay), internal state that does
 not reach an output, and other phases between the two clocks, which keep one phase here.
+Nothing in the unit or the bench checks that a system keeps the power-up order: the bench
+only follows it.
 
 Layout and project scripts
 ==========================
@@ -266,4 +295,6 @@ flat timing across the hierarchy    the tile's port budgets                     
 scan shift simulation               every chain flushes                         CI
 four-state simulation of the RTL    no control output unknown after a reset     CI
 four-state simulation, routed top   the same on the routed netlists             not yet
+four-state power-up with no order   the hazard of CR-11, a listed miss          by hand,
+                                                                                fails
 ==================================  ==========================================  ===========

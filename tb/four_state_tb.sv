@@ -119,10 +119,16 @@ module four_state_tb;
   always @(posedge cfg_clk) cfg_edge <= cfg_edge + 1;
 
   // Each reset is held for +reset_edges=N edges of its clock (1 by default).
+  // At power-up rst_n is also held until the configuration reset has taken
+  // effect, as the interface requires, unless +powerup=unordered releases
+  // each reset on its own clock alone.
   // +inject_x=ray_valid or +inject_x=reg_req drives X on that input for one
   // cycle of its clock, to see the check fail.
   int reset_edges = 1;
+  string powerup = "ordered";
   string inject_x = "";
+  int core_release_edge = 0;
+  int cfg_release_edge = 0;
 
   // reset record, index 0 unused
   int    resets = 0;
@@ -423,27 +429,40 @@ module four_state_tb;
     idle(3);
   endtask
 
-  // power-up: both resets from time 0, each released on its own clock
+  // power-up: both resets from time 0
   initial begin
     void'($value$plusargs("reset_edges=%d", reset_edges));
+    void'($value$plusargs("powerup=%s", powerup));
     void'($value$plusargs("inject_x=%s", inject_x));
+    if (!(powerup inside {"ordered", "unordered"}))
+      $fatal(1, "+powerup=%s: ordered or unordered expected", powerup);
     if (!(inject_x inside {"", "ray_valid", "reg_req"}))
       $fatal(1, "+inject_x=%s: ray_valid or reg_req expected", inject_x);
-    begin_reset("both resets at power-up");
+    begin_reset($sformatf("both resets at power-up, %s", powerup));
     reset_core_edge[1] = 1;
     reset_cfg_edge[1] = 1;
     fork
       begin
         wait (core_edge >= reset_edges);
         @(negedge clk);
+        // The core reads the forward flag of the register port as soon as
+        // it leaves reset, and only the configuration reset clears that
+        // flag. So rst_n is released no earlier than configuration edge k+2,
+        // here right at that edge, and the next core edge samples it high.
+        if (powerup == "ordered")
+          wait (cfg_edge >= reset_cfg_edge[1] + CFG_CLEAR);
         rst_n = 1'b1;
+        core_release_edge = core_edge + 1;
       end
       begin
         wait (cfg_edge >= reset_edges);
         @(negedge cfg_clk);
         cfg_rst_n = 1'b1;
+        cfg_release_edge = cfg_edge + 1;
       end
     join
+    $display("FOUR-STATE power-up %s: cfg_rst_n sampled low from cfg edge 1 and high from cfg edge %0d, rst_n sampled low from core edge 1 and high from core edge %0d",
+             powerup, cfg_release_edge, core_release_edge);
   end
 
   initial begin
@@ -521,13 +540,16 @@ module four_state_tb;
       fail("no output was unknown before the first reset acted, so the start was not all-X");
     for (int index = 1; index <= resets; index++) begin
       string edges;
+      string held;
       edges = "";
+      held = index == 1 ? $sformatf("released from core edge %0d and cfg edge %0d", core_release_edge, cfg_release_edge)
+                        : $sformatf("held %0d edges", reset_edges);
       if (reset_core_edge[index] > 0)
         edges = $sformatf(" from core edge %0d", reset_core_edge[index]);
       if (reset_cfg_edge[index] > 0)
         edges = $sformatf("%s%s cfg edge %0d", edges, edges == "" ? " from" : " and", reset_cfg_edge[index]);
-      $display("FOUR-STATE reset %0d, %s,%s, held %0d edges: %0d core cycles judged up to the next reset, %0d failures",
-               index, reset_name[index], edges, reset_edges, judged_core[index], failures[index]);
+      $display("FOUR-STATE reset %0d, %s,%s, %s: %0d core cycles judged up to the next reset, %0d failures",
+               index, reset_name[index], edges, held, judged_core[index], failures[index]);
     end
     if (failures_total == 0)
       $display("FOUR-STATE PASS: %0d resets judged, %0d accesses", resets, accesses);
