@@ -111,8 +111,8 @@ $(TILE)/route.odb: $(TILE)/grt.odb \
 
 # DEF, netlist, SPEF, constraints and GDS of the routed tile
 $(TILE)/final.gds: $(TILE)/route.odb \
-    $(call sums,$(TILE),$(TILE_SCRIPTS) flow/stages/final.tcl constraints/rtu_tile.sdc)
-	$(TILE_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/final.tcl,$(TILE_THREADS),$(TILE)/final.log)
+    $(call sums,$(TILE),$(TILE_SCRIPTS) flow/eco.tcl flow/extract.tcl flow/taps.tcl flow/stages/final.tcl constraints/rtu_tile.sdc)
+	$(TILE_LAYOUT_ENV) OPENROAD=$(OPENROAD) $(call LAYOUT_COMMAND,flow/stages/final.tcl,$(TILE_THREADS),$(TILE)/final.log)
 
 # Loads of the broadcast registers, through buffers and inverters
 tile-fanout: $(TILE)/place.odb
@@ -198,12 +198,12 @@ $(TOP)/route.odb: $(TOP)/grt.odb \
 # Repair on the routed wires as sign-off extracts them, by OpenROAD in a
 # session of its own, and the touched nets routed again
 $(TOP)/eco.odb: $(TOP)/route.odb \
-    $(call sums,$(TOP),$(TOP_SCRIPTS) flow/eco.tcl flow/extract.tcl flow/stages/eco.tcl constraints/rtu_top.sdc)
+    $(call sums,$(TOP),$(TOP_SCRIPTS) flow/eco.tcl flow/extract.tcl flow/taps.tcl flow/stages/eco.tcl constraints/rtu_top.sdc)
 	$(TOP_LAYOUT_ENV) OPENROAD=$(OPENROAD) $(call LAYOUT_COMMAND,flow/stages/eco.tcl,$(TOP_THREADS),$(TOP)/eco.log)
 
 $(TOP)/final.gds: $(TOP)/eco.odb \
-    $(call sums,$(TOP),$(TOP_SCRIPTS) flow/stages/final.tcl constraints/rtu_top.sdc)
-	$(TOP_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/final.tcl,$(TOP_THREADS),$(TOP)/final.log)
+    $(call sums,$(TOP),$(TOP_SCRIPTS) flow/eco.tcl flow/extract.tcl flow/taps.tcl flow/stages/final.tcl constraints/rtu_top.sdc)
+	$(TOP_LAYOUT_ENV) OPENROAD=$(OPENROAD) $(call LAYOUT_COMMAND,flow/stages/final.tcl,$(TOP_THREADS),$(TOP)/final.log)
 
 top-image: $(TOP)/place.png $(TOP)/place_band.png
 
@@ -293,7 +293,7 @@ handoff: tile-views top-views
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := 8
 PROJECT_CHECKS := routed-fanout routed-balance routed-slvt routed-floorplan-check four-state \
-  scan-flush-routed flat-timing perf-check mutant-proofs
+  scan-flush-routed flat-timing perf-check perf-check-routed mutant-proofs
 
 signoff: tile-views top-final tile-final-image top-final-image
 	@failed=""; \

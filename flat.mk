@@ -8,16 +8,20 @@ FLAT_RUNS     := $(foreach session,$(FLAT_SESSIONS),$(foreach slice,0 1 2 3,$(FL
 
 # OpenSTA on its own, not inside OpenROAD: OpenROAD's hierarchical link
 # leaves the wires of the nets that cross into the tiles partly unannotated,
-# and it needs more memory. A slice takes about 5 GB, so the sessions run
-# one after another.
+# and it needs more memory. A slice takes about 5 GB and 5 minutes at three
+# threads, and four run side by side.
 STA ?= sta
+FLAT_JOBS    := 4
+FLAT_THREADS := 3
 
-.PHONY: flat-timing
-.NOTPARALLEL: flat-timing
+.PHONY: flat-timing flat-slices
 
-flat-timing: $(FLAT_RUNS)
+flat-timing:
+	$(MAKE) --no-print-directory -j $(FLAT_JOBS) flat-slices
 	$(PYTHON) scripts/flat_timing_check.py $(FLAT) --sessions $(FLAT_SESSIONS) --slices $(FLAT_SLICES) \
 	  --tiles $(FLAT_TILES) --skew-limit 20 --out $(FLAT)/flat_timing.rpt
+
+flat-slices: $(FLAT_RUNS)
 
 # A session that fails leaves its status and log and no report, so the
 # checker stops on it and the next run repeats it.
@@ -26,5 +30,5 @@ $(FLAT)/%.rpt: build/rtu_tile/final.gds build/rtu_top/final.gds scripts/flat_tim
 	rm -f $(FLAT)/$*.*
 	FLAT_CORNER=$(word 2,$(subst _, ,$*)) SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) \
 	FLAT_SLICE=$(word 3,$(subst _, ,$*))/$(FLAT_SLICES) FLAT_OUT=$(FLAT)/$* PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(STA) -threads 4 -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1; \
+	  $(STA) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1; \
 	  echo $$? > $(FLAT)/$*.status

@@ -13,3 +13,15 @@ perf-check:
 	signoff run signoff/rtu_top.toml --only bench -j 4 --out $(PERF)/signoff
 	$(PYTHON) scripts/perf_check.py $(PERF)/signoff/bench/run.*.log > $(PERF)/perf.rpt; \
 	  status=$$?; cat $(PERF)/perf.rpt; exit $$status
+
+# The same figures from the sign-off's gate-level runs of the bench on the
+# routed top netlist, one run from each of its four starts, read from the
+# folder of the last whole sign-off run of the top
+SIGNOFF_OUT ?= build/signoff
+.PHONY: perf-check-routed
+
+perf-check-routed:
+	@mkdir -p $(PERF)
+	rm -f $(PERF)/perf_routed.rpt
+	$(PYTHON) scripts/perf_check.py --workloads 4 $(wildcard $(SIGNOFF_OUT)/rtu_top/gatesim/final/run.*.log) \
+	  > $(PERF)/perf_routed.rpt; status=$$?; tail -1 $(PERF)/perf_routed.rpt; exit $$status

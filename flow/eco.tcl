@@ -210,3 +210,27 @@ proc touched_nets {snapshot} {
   }
   return [lmap name [dict keys $names] {$block findNet $name}]
 }
+
+# The changes since the snapshot routed: the legal rows for changed cells,
+# the touched nets' wires destroyed and routed again from the updated
+# guides, fill and supplies. Ends the incremental global route that the
+# caller started. Returns the routing markers left.
+proc route_changes {snapshot fill_cells drc_report args} {
+  legalize_changed_cells $snapshot
+  set touched [touched_nets $snapshot]
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $touched] nets routed again"
+  filler_placement $fill_cells
+  global_connect
+  global_route -end_incremental {*}$args
+  if {[llength $touched]} {
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  set markers [finish_route]
+  puts "eco: $markers markers left"
+  return $markers
+}

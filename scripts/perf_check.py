@@ -107,16 +107,20 @@ def check_throughput(check, run):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("logs", nargs="+", help="simulator log of each bench run")
+    parser.add_argument("--workloads", type=int, default=1,
+                        help="number of workload runs among the logs: one on the RTL, one from each "
+                             "start of the netlist in the sign-off's gate-level runs")
     args = parser.parse_args()
     check = Check()
     try:
         runs = [read_log(path) for path in args.logs]
         workloads = [run for run in runs if run["workload"]]
-        if len(workloads) != 1:
-            raise InputError("%d workload runs among the logs, expected one" % len(workloads))
-        print("bench runs: %d, workload: %s" % (len(runs), workloads[0]["path"]))
+        if len(workloads) != args.workloads:
+            raise InputError("%d workload runs among the logs, expected %d" % (len(workloads), args.workloads))
+        print("bench runs: %d, workload: %s" % (len(runs), ", ".join(run["path"] for run in workloads)))
         check_latency(check, runs)
-        check_throughput(check, workloads[0])
+        for workload in workloads:
+            check_throughput(check, workload)
     except (OSError, InputError) as error:
         print("perf check: cannot check: %s: %s" % (type(error).__name__, error))
         return 2

@@ -114,6 +114,16 @@ set eco_hold_margin 10
 set eco_slew_margin 10
 set eco_cap_margin 10
 
+# Delay buffers that the ECO may put ahead of a tile's clock pin, one or two,
+# to balance the tiles' registers (flow/taps.tcl): both threshold flavours,
+# for steps of a few picoseconds
+set tap_delay_cells {}
+foreach vt {L SL} {
+  foreach size {x2 x3 x4 x6f x12} {
+    lappend tap_delay_cells BUF${size}_ASAP7_75t_$vt
+  }
+}
+
 # GDS: the tile's own layout goes in whole; the platform's SRAM has an
 # abstract and no layout
 set blocks {rtu_tile}

@@ -4,6 +4,7 @@
 
 source flow/lib.tcl
 source flow/eco.tcl
+source flow/taps.tcl
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 
 read_kit $corners $macro_lefs $macro_libs
@@ -34,6 +35,18 @@ report_corner_slacks [build_path eco_before.tsv] $corners
 set before [layout_snapshot]
 remove_fillers
 global_route -start_incremental
+
+# Delay buffers ahead of the early tiles' clock pins bring every tile's
+# registers to the latest tile's mean arrival at both corners, judged on the
+# extracted wires and the tile view's own clock tree; the repairs below see
+# them, hold at the tiles' inputs among the rest.
+if {[info exists tap_delay_cells]} {
+  set tree_paths [tile_tree_paths $corners $macro_libs]
+  report_tile_taps [build_path eco_taps_before.tsv] $corners $tree_paths
+  set tap_delays [balance_tile_taps $corners $tree_paths $tap_delay_cells]
+  puts "eco: [llength $tap_delays] delay buffers ahead of the tiles' clock pins"
+  seat_tile_pads $tap_delays 4.0
+}
 
 # The clock network and the repeater chains stay as routed: hold repair
 # otherwise moved registers and repeaters to make room for its cells, and
@@ -71,30 +84,45 @@ if {[llength $released]} {
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
 release_cells $fixed
 adopt_into_regions
-legalize_changed_cells $before
 
 # The nets of new, resized and moved cells lose their wires and are routed
 # again from the updated guides.
-set touched [touched_nets $before]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $touched] nets routed again"
-filler_placement $fill_cells
-global_connect
-global_route -end_incremental -congestion_report_file [build_path congestion_eco.rpt]
-detailed_route -output_drc [build_path eco_drc.rpt] -verbose 1
-set markers [finish_route]
-puts "eco: $markers markers left"
+set markers [route_changes $before $fill_cells [build_path eco_drc.rpt] \
+  -congestion_report_file [build_path congestion_eco.rpt]]
 write_stage eco
 
 # reports, on the new wires extracted again
 read_extracted_wires [build_path eco.def] [build_path eco.spef] $corners
 read_constraints $::env(FLOW_SDC)
+
+# The tiles' delay buffers sized again for the wires that they got, and
+# their nets routed once more
+if {[info exists tap_delay_cells]} {
+  report_tile_taps [build_path eco_taps_routed.tsv] $corners $tree_paths
+  set before [layout_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  set trimmed [trim_tile_taps $corners $tree_paths $tap_delay_cells]
+  puts "eco: $trimmed delay buffers sized again"
+  # The pads' seats and the first route moved wires of paths that met
+  # before: R24 left the SRAM's write data 8.6 ps short at SS on the routed
+  # wires. Setup and hold are repaired once more on those wires, with the
+  # clock network and the chains held as before.
+  set fixed [hold_cells]
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+  release_cells $fixed
+  adopt_into_regions
+  set markers [route_changes $before $fill_cells [build_path eco_drc.rpt]]
+  write_stage eco
+  read_extracted_wires [build_path eco.def] [build_path eco.spef] $corners
+  read_constraints $::env(FLOW_SDC)
+}
 report_placed_design [build_path eco.rpt]
 report_corner_slacks [build_path eco.tsv] $corners
+if {[info exists tap_delay_cells]} {
+  report_tile_taps [build_path eco_taps.tsv] $corners $tree_paths
+}
 
 # checks
 if {$markers > 0} {

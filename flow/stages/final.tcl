@@ -3,6 +3,8 @@
 # GDS with the cells' layouts (and the blocks' own, at the top)
 
 source flow/lib.tcl
+source flow/eco.tcl
+source flow/taps.tcl
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 
 read_kit $corners $macro_lefs $macro_libs
@@ -15,12 +17,12 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_timing_setup
 
-# The kit's extraction rules hold one corner, so one SPEF serves both.
-extract_parasitics -ext_model_file [kit_path rcx_patterns.rules]
-write_spef [build_path final.spef]
-foreach corner $corners {
-  read_spef -corner [string tolower $corner] [build_path final.spef]
-}
+# The routed wires extracted as sign-off extracts them, by OpenROAD in a
+# session of its own with the cuts' resistance: this SPEF goes to flat
+# timing, the views and the hand-off, and the layout tool's own extraction
+# read the top's clock trunks up to 12 ps faster. The kit's extraction rules
+# hold one corner, so one SPEF serves both.
+read_extracted_wires [build_path $routed_stage.def] [build_path final.spef] $corners
 
 # The port delays count from the register nearest the mean clock arrival on
 # these wires, and a load set after the parasitics is timed only once they
@@ -33,6 +35,9 @@ if {[info exists reference_follows_routes]} {
   }
 }
 report_placed_design [build_path final.rpt]
+if {[info exists tap_delay_cells]} {
+  report_tile_taps [build_path final_taps.tsv] $corners [tile_tree_paths $corners $macro_libs]
+}
 if {[info exists stage_registers]} {
   report_stage_paths [build_path stages_final.tsv] $stage_registers
 }

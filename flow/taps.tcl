@@ -1,0 +1,395 @@
+# Tile taps of the top: the mean clock arrival at a tile's registers, and
+# delay buffers ahead of the early tiles' clock pins that bring every tile's
+# mean to that of the latest, at the slow and the fast corner at once.
+#
+# A tile's registers are clocked through the tile's own tree, whose delay
+# the tile's timing view gives as its min and max clock tree paths, indexed
+# by the slew at the clock pin. The mean arrival at the registers is then
+# the mean of (early arrival at the pin + min tree path at the least slew)
+# and (late arrival + max tree path at the greatest slew), which is how flat
+# timing takes a tile's registers' arrivals, midway between early and late.
+
+# Index and values of a view's rising clock tree path of one kind
+# (min_clock_tree_path or max_clock_tree_path)
+proc view_tree_path {lib_file kind} {
+  set stream [open $lib_file r]
+  set text [read $stream]
+  close $stream
+  set at [string first "timing_type : $kind;" $text]
+  if {$at < 0} {
+    error "taps: no $kind in $lib_file"
+  }
+  # \u007b and \u007d are the braces of the Liberty groups
+  if {![regexp -start $at {cell_rise\((\w+)\)\s*\u007b\s*values\("([^"]+)"\)} $text -> template values]} {
+    error "taps: no rising table for $kind in $lib_file"
+  }
+  set pattern {lu_table_template\(TEMPLATE\)\s*\u007b[^\u007d]*index_1\("([^"]+)"\)}
+  if {![regexp [string map [list TEMPLATE $template] $pattern] $text -> index]} {
+    error "taps: no index for template $template in $lib_file"
+  }
+  set index [split [string map {" " ""} $index] ,]
+  set values [split [string map {" " ""} $values] ,]
+  if {[llength $index] != [llength $values] || [llength $index] < 2} {
+    error "taps: $kind table of $lib_file has [llength $index] indices and [llength $values] values"
+  }
+  return [list $index $values]
+}
+
+# Linear interpolation in a one-dimensional table, straight on past its ends
+proc table_at {table x} {
+  lassign $table index values
+  set last [expr {[llength $index] - 2}]
+  for {set i 0} {$i < $last} {incr i} {
+    if {$x <= [lindex $index [expr {$i + 1}]]} {
+      break
+    }
+  }
+  set x0 [lindex $index $i]
+  set x1 [lindex $index [expr {$i + 1}]]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values [expr {$i + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / double($x1 - $x0)}]
+}
+
+# The tile's view of each corner, from the macro views of the setup
+proc tile_tree_paths {corners macro_libs} {
+  set paths {}
+  foreach corner $corners {
+    set file {}
+    foreach lib [dict get $macro_libs $corner] {
+      if {[string match *rtu_tile_* [file tail $lib]]} {
+        set file $lib
+      }
+    }
+    if {$file eq {}} {
+      error "taps: no tile view at corner $corner"
+    }
+    dict set paths $corner [list [view_tree_path $file min_clock_tree_path] \
+      [view_tree_path $file max_clock_tree_path]]
+  }
+  return $paths
+}
+
+# Early and late rising arrival, and least and greatest rising slew, at a pin
+proc rising_clock_at {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "taps: no rising clock arrival at [get_full_name $pin]"
+  }
+  with_output_to_variable text {report_slews -scenes $scene -digits 6 $pin}
+  if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> least greatest]} {
+    error "taps: no rising slew at [get_full_name $pin]"
+  }
+  return [list $early $late $least $greatest]
+}
+
+# Mean register arrival of a tile at a corner
+proc tile_tap {inst corner paths} {
+  lassign [rising_clock_at [get_pins [$inst getName]/clk] [string tolower $corner]] early late least greatest
+  lassign [dict get $paths $corner] min_path max_path
+  return [expr {(($early + [table_at $min_path $least]) + ($late + [table_at $max_path $greatest])) / 2.0}]
+}
+
+proc tile_insts {} {
+  set tiles {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "rtu_tile"} {
+      lappend tiles $inst
+    }
+  }
+  return $tiles
+}
+
+# Each tile's taps as a dict of corner to mean arrival
+proc tile_taps {corners paths} {
+  set taps {}
+  foreach inst [tile_insts] {
+    foreach corner $corners {
+      dict set taps [$inst getName] $corner [tile_tap $inst $corner $paths]
+    }
+  }
+  return $taps
+}
+
+proc report_tile_taps {file corners paths} {
+  set taps [tile_taps $corners $paths]
+  set stream [open $file w]
+  puts $stream "tile\t[join [string tolower $corners] \t]"
+  dict for {tile values} $taps {
+    set row $tile
+    foreach corner $corners {
+      append row [format "\t%.2f" [dict get $values $corner]]
+    }
+    puts $stream $row
+  }
+  foreach corner $corners {
+    set times {}
+    dict for {tile values} $taps {
+      lappend times [dict get $values $corner]
+    }
+    puts $stream [format "# %s tap-to-tap %.2f ps" [string tolower $corner] \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+  }
+  close $stream
+  return $taps
+}
+
+# How far a tile's taps miss the targets, the worse of the corners; a tap
+# later than its target counts as a miss too.
+proc tap_miss {inst corners paths targets} {
+  set miss 0.0
+  foreach corner $corners {
+    set miss [expr {max($miss, abs([dict get $targets $corner] - [tile_tap $inst $corner $paths]))}]
+  }
+  return $miss
+}
+
+# Delay buffers ahead of each early tile's clock pin, placed at the pin: for
+# each tile, no buffer, one or two in a row, of the candidate cells, the
+# choice that leaves the smallest miss at the worse corner, with fewer
+# buffers taken unless more gain a picosecond. The targets are the latest
+# tile's taps at each corner. The new buffers and their nets are kept from
+# repair. Returns the new buffers' names.
+proc balance_tile_taps {corners paths candidates} {
+  set taps [tile_taps $corners $paths]
+  set targets {}
+  foreach corner $corners {
+    set latest -inf
+    dict for {tile values} $taps {
+      set latest [expr {max($latest, [dict get $values $corner])}]
+    }
+    dict set targets $corner $latest
+  }
+  set added {}
+  foreach inst [tile_insts] {
+    set name [$inst getName]
+    set pin_term [$inst findITerm clk]
+    set box [$pin_term getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set net [$pin_term getNet]
+    $net setDoNotTouch 0
+    set best_miss [tap_miss $inst $corners $paths $targets]
+    set best {}
+
+    # one buffer at the pin
+    set near [get_full_name [insert_buffer -buffer_cell [lindex $candidates 0] -load_pins [get_pins $name/clk] \
+      -location [list $x $y] -buffer_name tap_delay -net_name tap_delay]]
+    foreach cell $candidates {
+      replace_cell $near $cell
+      set miss [tap_miss $inst $corners $paths $targets]
+      if {$miss < $best_miss - 1.0} {
+        set best_miss $miss
+        set best [list $cell]
+      }
+    }
+
+    # and one more ahead of it
+    set far [get_full_name [insert_buffer -buffer_cell [lindex $candidates 0] -load_pins [get_pins $near/A] \
+      -location [list $x $y] -buffer_name tap_delay -net_name tap_delay]]
+    foreach far_cell $candidates {
+      replace_cell $far $far_cell
+      foreach cell $candidates {
+        replace_cell $near $cell
+        set miss [tap_miss $inst $corners $paths $targets]
+        if {$miss < $best_miss - ([llength $best] < 2 ? 1.0 : 0.0)} {
+          set best_miss $miss
+          set best [list $cell $far_cell]
+        }
+      }
+    }
+
+    set kept [lrange [list $near $far] 0 [expr {[llength $best] - 1}]]
+    set dropped [lrange [list $near $far] [llength $best] end]
+    foreach buffer $kept cell $best {
+      replace_cell $buffer $cell
+    }
+    if {[llength $dropped]} {
+      remove_buffers $dropped
+    }
+    foreach buffer $kept {
+      lappend added $buffer
+    }
+    set net [[$inst findITerm clk] getNet]
+    $net setDoNotTouch 1
+    puts [format "taps: %s %d delay buffers (%s), %.1f ps from the targets" $name [llength $best] \
+      [join $best " "] $best_miss]
+  }
+  set block [ord::get_db_block]
+  foreach buffer $added {
+    set inst [$block findInst $buffer]
+    $inst setDoNotTouch 1
+    foreach term [$inst getITerms] {
+      if {[$term getSigType] eq "SIGNAL" && [$term getNet] ne "NULL"} {
+        [$term getNet] setDoNotTouch 1
+      }
+    }
+  }
+  return $added
+}
+
+# The delay buffers ahead of a tile's clock pin, nearest the pin first
+proc tile_pads {inst} {
+  set pads {}
+  set term [$inst findITerm clk]
+  while {1} {
+    set driver [[$term getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match tap_delay* [[$driver getInst] getName]]} {
+      break
+    }
+    lappend pads [[$driver getInst] getName]
+    set term [[$driver getInst] findITerm A]
+  }
+  return $pads
+}
+
+# All choices of a cell for each of n buffers
+proc cell_choices {candidates n} {
+  if {$n == 0} {
+    return [list {}]
+  }
+  set choices {}
+  foreach rest [cell_choices $candidates [expr {$n - 1}]] {
+    foreach cell $candidates {
+      lappend choices [concat [list $cell] $rest]
+    }
+  }
+  return $choices
+}
+
+# The delay buffers sized again on the routed and extracted wires: each
+# tile's buffers take the cells among the candidates that leave the smallest
+# miss against the latest tap of the tiles that have none (of every tile if
+# all have some). A buffer whose detour from its pin the legalizer lengthened
+# is sized for the wire that it got. Returns the number of buffers changed;
+# they still need to be legalized and their nets routed again.
+proc trim_tile_taps {corners paths candidates} {
+  set block [ord::get_db_block]
+  set taps [tile_taps $corners $paths]
+  set bare {}
+  foreach inst [tile_insts] {
+    if {![llength [tile_pads $inst]]} {
+      lappend bare [$inst getName]
+    }
+  }
+  if {![llength $bare]} {
+    set bare [dict keys $taps]
+  }
+  set targets {}
+  foreach corner $corners {
+    set latest -inf
+    foreach tile $bare {
+      set latest [expr {max($latest, [dict get $taps $tile $corner])}]
+    }
+    dict set targets $corner $latest
+  }
+  set changed 0
+  foreach inst [tile_insts] {
+    set pads [tile_pads $inst]
+    if {![llength $pads]} {
+      continue
+    }
+    set current [lmap pad $pads {[[$block findInst $pad] getMaster] getName}]
+    foreach pad $pads {
+      [$block findInst $pad] setDoNotTouch 0
+    }
+    set best $current
+    set best_miss [tap_miss $inst $corners $paths $targets]
+    set was $best_miss
+    foreach choice [cell_choices $candidates [llength $pads]] {
+      foreach pad $pads cell $choice {
+        replace_cell $pad $cell
+      }
+      set miss [tap_miss $inst $corners $paths $targets]
+      if {$miss < $best_miss - 0.5} {
+        set best_miss $miss
+        set best $choice
+      }
+    }
+    foreach pad $pads cell $best old $current {
+      replace_cell $pad $cell
+      if {$cell ne $old} {
+        incr changed
+      }
+      [$block findInst $pad] setDoNotTouch 1
+    }
+    puts [format "taps: %s buffers %s, %.1f ps from the targets, was %.1f" [$inst getName] \
+      [join $best " "] $best_miss $was]
+  }
+  return $changed
+}
+
+# Cells that may move aside for a delay buffer: neither a block nor held
+# from repair, and none of their pins on a clock net, so that no register
+# and no clock buffer moves
+proc movable_near_pad {inst} {
+  if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Legal places for the delay buffers beside the tiles' pins. The strips are
+# full there, and legalizing the buffers alone put some 18 um from their
+# pins, which cost a tap up to 20 ps of wire. The cells within reach of a
+# buffer may move to make room (movable_near_pad), all others stay. Returns
+# the cells that moved, the buffers among them.
+proc seat_tile_pads {pads reach} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach pad $pads {
+    set inst [$block findInst $pad]
+    lassign [$inst getLocation] x y
+    set margin [ord::microns_to_dbu $reach]
+    lappend boxes [list [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $margin}] [expr {$y + $margin}]]
+  }
+  set held {}
+  set free {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set near 1
+        break
+      }
+    }
+    if {$near && ([lsearch -exact $pads [$inst getName]] >= 0 || [movable_near_pad $inst])} {
+      lappend free $inst
+    } else {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  set places {}
+  foreach inst $free {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set moved {}
+  foreach inst $free {
+    if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
+      lappend moved [$inst getName]
+    }
+  }
+  foreach pad $pads {
+    set inst [$block findInst $pad]
+    lassign [$inst getLocation] x y
+    puts [format "taps: %s placed at (%.2f, %.2f)" $pad [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  puts "taps: [llength $free] cells near the delay buffers free to move, [llength $moved] moved"
+  return $moved
+}
