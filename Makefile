@@ -316,6 +316,16 @@ bump-sources: $(TOP)/floorplan.odb
 bump-sources-check: $(TOP)/floorplan.odb
 	$(PYTHON) scripts/bump_sources.py $(TOP)/bumps.tsv --out signoff/rtu_top.bumps.toml --check
 
+# Pin map of the routed top for the integration notes, written from its DEF.
+# The check fails when the committed map no longer matches the DEF.
+.PHONY: pin-map pin-map-check
+
+pin-map: $(TOP)/final.gds
+	$(PYTHON) scripts/pin_map.py $(TOP)/final.def --out doc/pin_map.rst
+
+pin-map-check: $(TOP)/final.gds
+	$(PYTHON) scripts/pin_map.py $(TOP)/final.def --out doc/pin_map.rst --check
+
 # Fanout of the broadcast registers, stage balance and SLVT share of the
 # routed levels
 routed-fanout: $(TILE)/final.gds
