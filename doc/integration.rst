@@ -1,74 +1,371 @@
-===========================
+==========================
 Archerfish-RTU integration
-===========================
+==========================
 
-Archerfish-RTU is delivered as one hard macro, ``rtu_top``, with the lane tiles and the
-SRAM inside it. These notes are for the engineers who place it in the shader core.
+Archerfish-RTU is delivered as one hard macro, ``rtu_top``, with its 16 lane tiles
+(``rtu_tile``) and the matrix cache SRAM inside it. These notes are for the engineers who
+place it in the shader core. The interface description (*Archerfish-RTU interface*)
+defines what the ports and registers do, and the specification (*Archerfish-RTU
+specification*) explains how the unit is built.
 
-Views
-=====
+Both levels passed the sign-off command's whole run on the layouts of run R23 (commit
+91a2b70). Measured figures below name their run, and each is given once.
 
-``make views`` builds the hand-off views of a routed top under ``build/rtu_top/views``:
-GDS, LEF, Liberty at SS, TT and FF, the final netlist, SPEF for each corner and the SDC
-of each mode. Timing and power figures that involve the SRAM rest on its abstract and
-typical-only model and are estimates.
+Hand-off
+========
+
+``make handoff`` collects the two signed-off databases in ``build/handoff/``, one folder
+for the tile (``rtu_tile/``) and one for the top (``rtu_top/``), with a ``SHA256SUMS``
+file over both. It first writes the views of each level (``make tile-views`` and ``make
+top-views``) from the routed layouts. The top's GDS already holds the tile's layout, so
+the tile's folder is needed only to time or check the column flat, with each tile's own
+netlist and wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - file
+     - how it is made
+     - what checked it in R23
+   * - ``LEVEL.gds``
+     - Written by the final stage from the routed database (at the top, the database
+       after the post-route ECO), with the kit's cell layouts. The top's GDS holds the
+       tile's own GDS whole, and the SRAM as an empty cell, since the platform has an
+       abstract of it and no layout.
+     - Sign-off's ``drc`` (the GDS is the database's, and the kit's DRC deck finds
+       nothing in it) and ``lvs`` (extracted from the GDS, every pin and port is on the
+       net that the database gives it), at both levels.
+   * - ``LEVEL.lef``
+     - Abstract written in the views stage's SS session. Every layer that the layout
+       occupies is obstructed over the whole outline, except the tile's M6, which holds
+       its supply pins and is left open for the top's wires.
+     - The tile's abstract by ``macros`` at the top (its LEF, Liberty and model agree on
+       pins). No check has read the top's abstract.
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - Timing model of one corner, each written in a session of its own on the extracted
+       wires of the final stage, with clocks propagated from a source latency of 0 and
+       the constraints read without their port drivers. With several corners loaded,
+       every view would get the slow corner's clock to output, and a driver on the clock
+       port would be counted into every arc.
+     - The tile's views by ``macros`` and ``corners`` at the top, which is timed through
+       them. Sign-off does not compare a view with its layout: the project's flat timing
+       (``make flat-timing``) times the column with the tiles' own netlists and wires
+       instead, and met setup and hold in func and shift at SS and FF. No check has read
+       the top's views.
+   * - ``LEVEL.v``
+     - Final netlist, without tap, filler and decap cells. The top's netlist holds the
+       tiles and the SRAM as instances.
+     - ``equiv`` (proved equal to the synthesized netlist), ``rtl`` (matches the RTL),
+       ``gatesim`` (the testbench passes on it) and ``structure``, at both levels.
+   * - ``LEVEL.spef``
+     - The final stage's extraction with the kit's rules, one set for every corner.
+     - None. Sign-off extracts the layout itself.
+   * - ``LEVEL.sdc``
+     - The constraints as the final stage read them, written out. That is the layout
+       flow's mode: functional clocks, ``test_mode`` held at 0 and ``scan_en`` free.
+     - The source constraints (``constraints/LEVEL.sdc``) in sign-off's two modes,
+       ``func`` and ``shift``, by ``sdc``, ``constrained`` and ``exceptions``.
+
+The top's sign-off run also passed ``levels``, which requires the tile's own whole run
+to have passed on the same GDS and RTL. The reports are not copied into the hand-off
+folder. ``make signoff`` leaves each level's sign-off report in
+``build/signoff/LEVEL/report.json``, and ``make flat-timing`` leaves the flat timing
+report in ``build/flat/flat_timing.rpt``. The run record of R23 (*R23: fill registers by
+their pins, and an ECO on the sign-off wires*) keeps excerpts of both levels' reports.
+
+Three limits of the hand-off should be known before it is used:
+
+* The SRAM is the platform's ``fakeram_256x128``: an abstract, a behavioural model and a
+  typical-only Liberty view. DRC and LVS saw its abstract only. A real memory must be
+  merged into the GDS, and the macro checked again, before tape-out.
+* The SPEF and the views rest on the final stage's own extraction, which is not the one
+  that sign-off and the post-route ECO use. On R17's routed top it read the long repeater
+  chains about 53 ps faster (*Tools*, section Steps). Chip timing that must agree with
+  sign-off should read the parasitics that the top's sign-off run extracted, which it
+  leaves in ``build/signoff/rtu_top/parasitics/``.
+* The written SDC is the layout flow's mode, with one flow-only exception (``scan_en``
+  untimed for setup). The two signed-off modes come from ``constraints/rtu_top.sdc`` with
+  ``SIGNOFF_MODE`` set to ``func`` or ``shift``.
 
 Placement in the core
 =====================
 
-The macro is a tall rectangle of about 1:8. The ray-node pins are on the west edge, each
-lane's pins beside its own tile, so the traversal scheduler sits to the west. The
-results leave on the east edge, lane by lane, toward the stack unit. The matrix fill
-pins are on the west edge at the north end, and the register port, ``scan_en`` and
-``test_mode`` on the north edge. ``clk`` and
-``rst_n`` enter at the middle of the west edge. The other scan pins sit beside their
-chains. Lane ``i``'s two scan inputs and ``scan_out[2i]`` are on the west edge beside its
-tile and ``scan_out[2i+1]`` on the east edge, and the pins of the core and configuration
-chains are on the west edge at the middle band. The interface description (*Archerfish-RTU interface*, section
-Scan chains) lists them.
+The macro is 125.172 by 991.44 um (124,101 um2), a tall rectangle of about 1:8 with north
+up. The pin map, the bump sites and the drop are given for the macro at R0. A quarter
+turn is not allowed, because the SRAM's bit cells must keep the kit's directions
+(*Archerfish-RTU specification*, section Floorplan). The top routes signals on M2 to M7
+and its supply grid on M1 to M9, and the abstract obstructs all of them, so the core
+routes nothing over the macro and reaches every pin at the edge.
+
+The signal pins are on M4 on the west and east edges and on M5 on the north edge. The
+south edge has none. The ray-node pins are on the west edge, each lane's pins beside its
+own tile, so the traversal scheduler sits to the west. The results leave on the east
+edge, lane by lane, toward the stack unit. The matrix fill pins are on the west edge at
+the north end. The register port, ``cfg_clk``, ``cfg_rst_n``, ``scan_en`` and
+``test_mode`` are on the north edge. ``clk`` and ``rst_n`` enter at the middle of the west
+edge, beside ``ray_valid`` and ``ray_instance``. The scan pins sit beside their chains
+(see Scan chains).
+
+The pin map at the end of these notes gives every signal pin with its edge, layer and
+position, in order along each edge. ``make pin-map`` writes it from the routed top's DEF,
+and ``make pin-map-check`` fails when the committed map no longer matches the DEF. The
+map included here is that of run R23.
 
 Clocks and budgets
 ==================
 
-``clk`` must arrive at 909 ps or slower and ``cfg_clk`` at 5 ns or slower. The two are
-asynchronous. Port budgets count from the mean clock arrival at the macro's registers:
+Clocks
+------
 
-=============  =======================================================================
-ports          budget
-=============  =======================================================================
-``ray_*``      the scheduler may use 40% of the period (364 ps) before the pin
-``fill_*``     50% (455 ps) before the pin
-``res_*``      the stack unit gets 45% of the period (409 ps) after the pin
-``reg_*``      50% of the ``cfg_clk`` period each way
-``scan_*``     in shift mode (both clocks at 10 ns) the tester gets 25% each way; in
-               functional mode nothing outside may use them, and 10% each way is left
-               for the wire to the pin
-=============  =======================================================================
+============  ==============  ===============  ===============================================
+clock         functional      shift            registers
+============  ==============  ===============  ===============================================
+``clk``       909 ps or more  10 ns            every register but the register port's
+                                               configuration side, and every tile
+``cfg_clk``   5 ns or more    10 ns            the register port's configuration side
+============  ==============  ===============  ===============================================
 
-Every port is characterized with a BUFx2 driver and a 5 fF load. Hold is met with a
-minimum external delay of 0.
+The two clocks are asynchronous to each other. Inside the macro every crossing ends at a
+two-flop synchronizer or at held data that a synchronized flag qualifies. The
+constraints carry 30 ps of setup and 8 ps of hold uncertainty, 5% on-chip variation on
+cells and nets and 10% on the SRAM.
 
-Resets
-======
+The macro builds its own clock trees from the ``clk`` and ``cfg_clk`` pins, and its timing
+views contain them. The core's tree should therefore reach ``clk`` early by the macro's
+insertion delay, so that the macro's registers are clocked with the core's. The
+insertion delay is the mean clock arrival at the top's own registers, measured from the
+``clk`` pin by the sign-off run of R23. The port registers, the 3,843 registers on port
+paths, must lie within 5% of the period (45.45 ps) of that mean at every corner:
 
-Both resets may be asserted and released asynchronously. The core reset takes effect
-four core cycles after it is sampled, the configuration reset two configuration cycles
-after. Either can be applied alone. The interface description (*Archerfish-RTU
-interface*, section Resets) lists what each does to traffic and to a register access.
+======  ===================  ==================================
+corner  insertion delay      farthest port register from it
+======  ===================  ==================================
+SS      555.8 ps             41.0 ps
+TT      417.0 ps             31.2 ps
+FF      336.8 ps             25.2 ps
+======  ===================  ==================================
+
+The run's excerpt keeps these lines for ``clk`` only, so the insertion delay of
+``cfg_clk`` is not recorded. The tiles' registers are excluded from the mean, and the top
+clocks each tile's pin early by the tile's own insertion delay. The specification holds
+the tiles' clock pins to 20 ps of each other at SS and FF. That target is open: flat
+timing measured 30.5 ps at SS and 28.4 ps at FF (R23), while setup and hold met across
+the hierarchy in the same run.
+
+Port budgets
+------------
+
+Every port budget counts from the clock edge at the macro's register nearest the mean
+arrival at every corner, which the constraints pick on the layout's extracted wires. A
+share of the period in the table is what the logic and wire outside the macro may use.
+
+====================================  =======  ================================================
+ports                                 clock    budget outside the macro
+====================================  =======  ================================================
+``ray_*``                             clk      40% of the period (363.6 ps) before the pin
+``fill_*``                            clk      50% (454.5 ps) before the pin
+``res_*``                             clk      45% (409.1 ps) after the pin
+``reg_*`` inputs                      cfg_clk  50% of the ``cfg_clk`` period (2.5 ns) before
+                                               the pin
+``reg_ack``, ``reg_rdata``            cfg_clk  50% (2.5 ns) after the pin
+``scan_in``, ``scan_out`` in shift    both     25% of the 10 ns period each way, for the
+                                               tester
+``scan_in``, ``scan_out`` in func     both     10% each way for the wire to the pin, since
+                                               nothing outside drives or samples them
+``scan_en``, ``test_mode``            clk      no time, since they change only between test
+                                               phases and sign-off holds them constant in
+                                               each mode
+``rst_n``, ``cfg_rst_n``              none     asynchronous, with the pin reaching its
+                                               synchronizer within one period of its own
+                                               clock (909 ps and 5 ns)
+====================================  =======  ================================================
+
+Scan chain 33 and its pins are on ``cfg_clk``, every other chain on ``clk``. In shift
+mode every other port also leaves at least a quarter of the 10 ns period outside. The
+specification derives these shares (*Archerfish-RTU specification*, section Timing
+budgets).
+
+Every input is driven in the constraints by a BUFx2 (``BUFx2_ASAP7_75t_L``), the clock
+pins included, and every output drives 5 fF. The core's drivers should be no weaker and
+its loads no larger. Hold is met with a minimum external delay of 0 on every clocked port:
+an input may change at the reference clock edge and not before it, and an output changes
+no earlier than that edge, so any hold time that a receiving register needs must come from
+the wire and logic outside.
 
 Power
 =====
 
-The macro's grid ends on M9. Each rail is expected at bumps on a 50 um square pitch, the
-two rails offset by 25 um, and the static drop inside the macro is held to 1.5% in the top
-and 0.5% in the tiles. The first VDD bump stands at (12.5, 12.5) um and the first VSS
-bump at (37.5, 37.5) um, from the die's south-west corner; the M9 straps of each rail lie
-in groups of eight under its bump columns. The SRAM is taken at 5 mW.
+The macro has one supply domain with the nets ``VDD`` and ``VSS``. The grid carries
+rails on M1 and M2, straps on M5 and M6 over the strips and bands, narrow M7 straps
+(0.288 um every 10.8 um) over everything, which reach down to the tiles' M6 supply pins,
+1.5 um M8 straps every 5 um for each rail, and M9 under the bumps. The tiles bring their
+own grid out on M6, and the SRAM its supply pins on M4.
 
-Test
-====
+Each rail is fed at bumps on a 50 um square pitch, the two rails offset by 25 um in both
+directions, with a 20 um pad on M9. Under each column of bumps lie eight 2 um M9 straps of
+that column's rail. The first VDD bump stands at (12.5, 12.5) um and the first VSS bump
+at (37.5, 37.5) um from the die's south-west corner. In R23 that gives 60 VDD bumps in
+three columns and 40 VSS bumps in two, 20 rows each. The drop below holds only if the
+chip's bumps of each rail stand on these sites, so the macro must be placed on the core's
+bump grid with these offsets. A different bump plan needs the drop analysed again with
+its own feed points, which the sign-off configuration takes from the layout's bump list.
 
-``scan_en`` and ``test_mode`` are both 1 in shift mode, with both clocks at 100 MHz, and
-both 0 in functional mode. There are ``2*LANES+2`` chains of the core and configuration
-domains, none of which mixes clocks. In ``test_mode`` the reset synchronizers are bypassed
-and the SRAM wrapper returns a registered copy of its write data.
+The specification allows a static drop of 2% per rail, shared as 0.5% in the tile and
+1.5% in the top, since the two add. The chip's own drop, from the package to the bumps,
+comes on top of both.
+
+==============  ======================  ============================================
+rail            drop in the top (R23)   worst point
+==============  ======================  ============================================
+VDD             0.51% (3.58 mV)         an ingress gate of lane 13 in the west strip
+VSS             1.02% (7.13 mV)         a clock buffer in the west strip
+==============  ======================  ============================================
+
+VSS, with two columns of bumps against three, drops about twice as far. The tile passes
+its own 0.5% limit in its sign-off run of R23, but the excerpt of that run keeps no
+figure.
+
+The drop is taken at the power of sign-off's workload run, an estimate of 330.41 mW in
+R23. The run plays the testbench's workload (full groups every cycle and one fill
+cycle in 64) on the final netlist with its extracted wires, at the 909 ps period, in
+functional mode. The configuration's power section names no corner, so the sign-off
+command takes its default, the typical one, which on ASAP7 is TT (0.7 V), and the drop
+is given against that supply. Each tile counts at its own run's figure for lane 0 in the
+same workload (18.075 mW in R23). The SRAM is taken at 5 mW from its abstract and
+typical-only model, which makes the figure an estimate, and glitches are not counted.
+
+Resets and test mode
+====================
+
+Each domain has an active-low reset that may be asserted and released asynchronously.
+Each passes a two-flop synchronizer of its own clock, and every register resets
+synchronously, so the clocks must run while a reset is low. Either reset can be applied
+alone. The interface description (*Archerfish-RTU interface*, sections Resets and Test
+mode) gives what each does to traffic and to a register access.
+
+To start the unit:
+
+#. Hold ``scan_en`` and ``test_mode`` at 0 and both resets low, and start ``clk`` and
+   ``cfg_clk``.
+#. ``rst_n`` sampled low at core edge ``k`` has cleared the core after edge ``k + 4``, and
+   ``cfg_rst_n`` sampled low at configuration edge ``k`` has cleared the register port
+   after configuration edge ``k + 2``. From an unknown state one sampled edge of each is
+   enough: the project's four-state check of the RTL holds each reset for one edge and
+   finds every output known after core edge 5 (``res_valid``), core edge 7 (the result
+   data) and configuration edge 3 (``reg_ack`` and ``reg_rdata``).
+#. Release the resets in either order. After ``rst_n`` is sampled high at core edge ``k``,
+   a group or fill is accepted from edge ``k + 4``. After ``cfg_rst_n`` is sampled high at
+   configuration edge ``k``, a request is served from edge ``k + 2``. A request raised
+   while the core is still in reset waits for it.
+
+The testbench, whose every run passed in sign-off, holds both resets for 12 core cycles,
+releases ``cfg_rst_n`` at a falling edge of ``cfg_clk`` and ``rst_n`` two core cycles
+later, and waits 8 core and 3 configuration cycles before the first access.
+
+To test the unit through its scan chains:
+
+#. With both resets released, stop traffic and let the core run idle until the last
+   group has returned, 12 core cycles after it was accepted.
+#. With the clocks stopped or at the shift period, set ``test_mode`` to 1 and then
+   ``scan_en`` to 1. Both get no time outside the macro, so they change only between
+   test phases.
+#. Shift with both clocks at 10 ns for as many edges as the longest chain of each clock
+   has registers (see Scan chains).
+#. Set ``scan_en`` to 0 for capture. With ``test_mode`` at 1 the unit works as in
+   functional mode except that the reset synchronizers are bypassed (``rst_n`` sampled at
+   core edge ``k`` acts at edge ``k + 2``) and the SRAM's output is replaced by a
+   registered copy of the last data written to it. The constraints time the test-mode
+   paths only in the shift mode, at 10 ns, and the functional mode holds ``test_mode`` at
+   0, so capture at 909 ps has not been signed off.
+#. Shift the result out as in step 3, loading the next pattern at the same time.
+#. To return to functional mode, set ``scan_en`` and then ``test_mode`` to 0 with the
+   clocks stopped or slow, and reset both domains as above, because shifting leaves
+   arbitrary values in the valid bits.
+
+Scan chains
+===========
+
+Every register is a scan register except the first stages of the four synchronizers
+(the two reset synchronizers and the register port's request and acknowledge
+synchronizers), which stay off the chains. No chain mixes clocks, so the chains need no
+lockup latches. There are 34 chains (``2*LANES+2``). The lengths below are counted from
+the chain lists of the routed top and tile of run R23, and they add up to the scan
+registers in the routed netlists.
+
+========  =========  =====================================  ==========  ================  ===================
+chain     clock      contents                               registers   ``scan_in``       ``scan_out``
+========  =========  =====================================  ==========  ================  ===================
+``2i``    clk        tile ``i``'s chain 0 (1,527), then     1,926       west, beside      west, at the lane's
+                     lane ``i``'s ingress ranks (399)                   tile ``i``        south end
+``2i+1``  clk        tile ``i``'s chain 1 (1,527), then     1,560       west, beside      east, at the lane's
+                     lane ``i``'s egress registers (33)                 tile ``i``        south end
+32        clk        the rest of the core domain            775         west, middle      west, middle band
+                                                                        band
+33        cfg_clk    the configuration domain               43          west, middle      west, middle band
+                                                                        band
+========  =========  =====================================  ==========  ================  ===================
+
+The pin map gives each scan pin's position. Both clocks shift at 100 MHz (10 ns), the
+period at which sign-off timed the shift mode at every corner, with a quarter of the
+period for the tester on each side of the pins (see Port budgets).
+
+The kit's scan register (SDFH) has only an inverted output, QN, so every link of a chain
+inverts. A bit shifted into ``scan_in`` appears at ``scan_out`` after as many edges as
+the chain has registers, inverted when that number is odd. Chains ``2i`` and ``2i+1``
+therefore return it as it went in, and chains 32 and 33 return it inverted. Within a
+chain, the register at position ``p`` (counted from 1 at ``scan_in``) loads the shifted
+bit inverted when ``p`` is even, and a value that it captures passes ``L - p + 1``
+inversions on its way out of a chain of ``L`` registers, where a tile's chain counts as
+its own registers. The project's scan flush of the routed netlists shifts a marker and a
+pattern through every chain, expects this polarity, and passed on all 34 chains in R23.
+That flush is the only scan test simulated so far. No test patterns have been generated
+and no fault coverage measured.
+
+Registers
+=========
+
+The register port is a four-phase request and acknowledge on ``cfg_clk``. An access takes
+about three configuration cycles plus three core cycles. The registers are 32 bits wide
+and addressed by a 4-bit word index:
+
+========  ==========================================  ======
+address   registers                                   access
+========  ==========================================  ======
+0         ID, ``0x52545500 + LANES``                  RO
+1         CONTROL: count enable (bit 0), clear (1)    RW
+2         STATUS: fill collision (bit 0), group on    RW1C
+          an unfilled instance (bit 1)
+3 to 8    counters GROUPS, PAIRS, HITS, FILLS,        RO
+          COLLISIONS, UNFILLED
+9 to 15   reserved, read 0                            RO
+========  ==========================================  ======
+
+Only ``reg_wdata[1:0]`` are read by the macro. The other write data pins must be driven
+but have no effect. The interface description gives the reset values, the fields, the
+counters' lag behind the traffic and the handshake (*Archerfish-RTU interface*, sections
+Registers, Counter lag and Handshake).
+
+Estimates and open items
+========================
+
+These figures are estimates, because the SRAM is known only by its abstract and its
+typical-only model:
+
+* every timing figure on a path through the SRAM, whose delays carry a 10% derate each
+  way in place of slow and fast views;
+* the power of the workload run and the drop taken at it (see Power);
+* DRC and LVS of the top, which saw the SRAM's abstract and not its layout.
+
+These items are open:
+
+* the tap-to-tap skew of the tiles' clock pins (see Clocks);
+* the insertion delay of ``cfg_clk`` and the tile's drop figure, which the recorded
+  excerpts of R23 do not keep;
+* the top's abstract and timing views, and the hand-off's SPEF, which no check has read;
+* scan capture at the functional period, and test patterns.
+
+Pin map
+=======
+
+.. include:: pin_map.rst
