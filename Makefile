@@ -293,7 +293,8 @@ handoff: tile-views top-views
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := 8
 PROJECT_CHECKS := routed-fanout routed-balance routed-slvt routed-floorplan-check four-state \
-  scan-flush-routed flat-timing perf-check perf-check-routed mutant-proofs
+  four-state-routed scan-flush-routed flat-timing perf-check perf-check-routed pin-map-check \
+  mutant-proofs
 
 signoff: tile-views top-final tile-final-image top-final-image
 	@failed=""; \
