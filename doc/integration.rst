@@ -59,8 +59,11 @@ netlist and wires.
      - ``equiv`` (proved equal to the synthesized netlist), ``rtl`` (matches the RTL),
        ``gatesim`` (the testbench passes on it) and ``structure``, at both levels.
    * - ``LEVEL.spef``
-     - The final stage's extraction with the kit's rules, one set for every corner.
-     - None. Sign-off extracts the layout itself.
+     - The final stage's extraction by OpenROAD in a session of its own, with the kit's
+       rules and the cut resistances, as the post-route ECO extracts; one set for every
+       corner, since the rules hold one.
+     - Flat timing reads it, the top's and the tile's, for the whole column. Sign-off
+       extracts the layout itself and does not read it.
    * - ``LEVEL.sdc``
      - The constraints as the final stage read them, written out. That is the layout
        flow's mode: functional clocks, ``test_mode`` held at 0 and ``scan_en`` free.
@@ -79,11 +82,12 @@ Three limits of the hand-off should be known before it is used:
 * The SRAM is the platform's ``fakeram_256x128``: an abstract, a behavioural model and a
   typical-only Liberty view. DRC and LVS saw its abstract only. A real memory must be
   merged into the GDS, and the macro checked again, before tape-out.
-* The SPEF and the views rest on the final stage's own extraction, which is not the one
-  that sign-off and the post-route ECO use. On R17's routed top it read the long repeater
-  chains about 53 ps faster (*Tools*, section Steps). Chip timing that must agree with
-  sign-off should read the parasitics that the top's sign-off run extracted, which it
-  leaves in ``build/signoff/rtu_top/parasitics/``.
+* The SPEF and the views rest on OpenROAD's extraction with the kit's rules and the cut
+  resistances, the one that the post-route ECO uses. Sign-off extracts the layout again
+  in its own run and leaves its parasitics in ``build/signoff/rtu_top/parasitics/``; no
+  check has compared the two files. The layout tool's own extraction,
+  which the final stage used before, read R17's long repeater chains about 53 ps faster
+  and R23's clock trunks up to 12 ps faster (*Tools*, section Steps).
 * The written SDC is the layout flow's mode, with one flow-only exception (``scan_en``
   untimed for setup). The two signed-off modes come from ``constraints/rtu_top.sdc`` with
   ``SIGNOFF_MODE`` set to ``func`` or ``shift``.
