@@ -201,7 +201,12 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unan
 }
 set loaded 0
 foreach name [split [string trim $unannotated_pins] \n] {
-  set pin [get_pins [string trim $name]]
+  # An input port that reads nothing (the unused register write data) has
+  # no wire in OpenROAD's extraction; the report names it as a port.
+  set pin [get_pins -quiet [string trim $name]]
+  if {[llength $pin] == 0 && [llength [get_ports -quiet [string trim $name]]] == 1} {
+    set pin [sta::get_port_pin [get_ports [string trim $name]]]
+  }
   if {[llength $pin] != 1} {
     error "unannotated driver [string trim $name] is no single pin"
   }
