@@ -217,7 +217,10 @@ it. Bench runs are named by their plusargs (``test=arith``), model tests by thei
        the middle band it needs two links of about 450 um.
      - low
      - Chain 32 takes the north band first, from its scan input at the band's north end,
-       and finishes at the band's south-west corner beside its scan output.
+       and finishes on the SRAM write data copy register nearest its scan output, which
+       sits beside the SRAM's lowest write data pin. (At the band's south-west corner,
+       where the pin first stood, no register of the domain lies: the chain's last flop
+       came 121 um from it in R24.)
      - the project's floorplan check (chain ends); the scan flush of all chains
    * - CR-9
      - The plan put chain 33 and the register port in the north band, but the register

@@ -373,8 +373,9 @@ from the top's ``scan_in`` ports, as the RTL connects them. Chain 32 holds the c
 core-domain logic and chain 33 the configuration domain, so no chain mixes clocks and no
 lockup latch is needed. Every chain but chain 33 finishes beside its ``scan_out`` pin
 (see Floorplan). The lane chains run through their strip towards its south-west corner,
-and chain 32 takes the fill data register in the north band first and then comes back
-down through the middle band to the band's south-west corner. Each register group has a
+and chain 32 takes the fill data register in the north band first, then comes back down
+through the middle band and ends on the SRAM write data copy register nearest its
+``scan_out`` pin. Each register group has a
 clock gate behind ``rtu_clock_gate``, enabled by that group's valid, with ``scan_en`` as
 its test enable. ``scan_en`` has a buffer tree.
 
@@ -427,8 +428,11 @@ pin                  edge        position
 The tile's scan inputs are on its west edge about 28.1 and 28.3 um above its south edge,
 between the ray pins, which keep their order and spacing. A lane's scan input must lie
 within 0.5 um of its tile pin's height, so its wire runs straight across the west strip.
-``scan_in[32]`` and ``scan_out[32]`` are on the west edge of the middle band, at its north
-and south ends. The register port sits in the middle band beside the register file, so
+``scan_in[32]`` is on the west edge of the middle band at its north end, and
+``scan_out[32]`` on the same edge at the height of the SRAM's lowest write data pin, where
+the copy registers that drive the SRAM's write data sit in the west strip. No register of
+the core domain sits at the band's south-west corner, which the SRAM's read data pins
+face. The register port sits in the middle band beside the register file, so
 that the request fields it holds for the core reach the counters within their bound of
 one core period, and ``scan_in[33]`` and ``scan_out[33]`` are on the band's west edge
 beside it. ``scan_en`` and ``test_mode`` stay on the north edge with the ``reg_*`` pins.

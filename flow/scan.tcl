@@ -303,14 +303,33 @@ proc serpentine_to_corner {flops width along} {
   return [lreverse [serpentine $flops $width $along [ord::dbu_to_microns $low]]]
 }
 
+# The flops in their order, with the one nearest the scan output pin moved
+# to the end, so that the chain finishes beside its pin
+proc end_beside_pin {flops port} {
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  set nearest ""
+  foreach inst $flops {
+    lassign [inst_centre $inst] x y
+    set reach [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$nearest eq "" || $reach < $best} {
+      set nearest $inst
+      set best $reach
+    }
+  }
+  set rest [lsearch -all -inline -not -exact $flops $nearest]
+  puts "scan: $port ends on [$nearest getName], [ord::dbu_to_microns $best] um from its pin"
+  return [concat $rest [list $nearest]]
+}
+
 # Top: chain 2i runs through tile i's chain 0, then lane i's ingress ranks,
 # and chain 2i+1 through tile i's chain 1, then lane i's egress flops. The
 # tiles come first so that their scan_in pins stay on the ports, as in the
 # RTL. The last two hold the rest of the core domain and the configuration
-# domain, which lie in the bands, so they run along rows. The strip and
-# core chains finish at their south-west corner, beside their scan_out pins.
-# The core chain therefore takes the fill data register in the north band
-# first and comes back down to the middle band.
+# domain, which lie in the bands, so they run along rows. The strip chains
+# finish at their south-west corner, beside their scan_out pins. The core
+# chain takes the fill data register in the north band first, comes back
+# down through the middle band, and ends on the flop nearest its scan_out
+# pin, which lies beside the SRAM's write data pins.
 proc plan_scan_chains_rtu_top {column_width} {
   set lanes [llength [insts_of_master rtu_tile]]
   set central {}
@@ -334,7 +353,8 @@ proc plan_scan_chains_rtu_top {column_width} {
     dict set chains [expr {2 * $lane + 1}] [concat [list [list $tile scan_in\[1\] scan_out\[1\]]] \
       [flop_links [serpentine_to_corner $strip(egress,$lane) $column_width columns]]]
   }
-  dict set chains [expr {2 * $lanes}] [flop_links [serpentine_to_corner $central $column_width rows]]
+  set core_order [end_beside_pin [serpentine_to_corner $central $column_width rows] "scan_out\[[expr {2 * $lanes}]\]"]
+  dict set chains [expr {2 * $lanes}] [flop_links $core_order]
   dict set chains [expr {2 * $lanes + 1}] [flop_links [serpentine $config $column_width rows]]
   return $chains
 }

@@ -84,6 +84,7 @@ foreach inst [$block getInsts] {
     set sram_x [expr {$west_width + $hold_channel}]
     set sram_y [expr {$band_bottom + [snap_up $macro_halo 0.048]}]
     place_fixed $inst $sram_x $sram_y
+    set sram_master [$inst getMaster]
   }
 }
 cut_rows -halo_width_x $edge_halo -halo_width_y $row_height
@@ -187,7 +188,13 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 set core_chain [expr {2 * $lanes}]
 set config_chain [expr {$core_chain + 1}]
-lappend west_aims "scan_in\[$core_chain\]" [expr {$band_top - 1.0}] "scan_out\[$core_chain\]" [expr {$band_bottom + 1.0}]
+# The core chain ends beside the SRAM's lowest write data pin, on the copy
+# register that drives it from the west strip. The band's south-west corner
+# holds no register of that domain: the SRAM's read data pins face the
+# strip there, and the chain's last flop lay 121 um from a pin at the
+# corner in R24.
+set core_end [expr {$sram_y + [tile_pin_y $sram_master "wd_in\[0\]"]}]
+lappend west_aims "scan_in\[$core_chain\]" [expr {$band_top - 1.0}] "scan_out\[$core_chain\]" $core_end
 lappend west_aims "scan_in\[$config_chain\]" [expr {$band_top - 3.0}] "scan_out\[$config_chain\]" [expr {$band_top - 5.0}]
 place_pins_near west $pin_layer $west_aims
 place_pins_near east $pin_layer $east_aims

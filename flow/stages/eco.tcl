@@ -105,9 +105,10 @@ if {[info exists tap_delay_cells]} {
   set trimmed [trim_tile_taps $corners $tree_paths $tap_delay_cells]
   puts "eco: $trimmed delay buffers sized again"
   # The pads' seats and the first route moved wires of paths that met
-  # before: R24 left the SRAM's write data 8.6 ps short at SS on the routed
-  # wires. Setup and hold are repaired once more on those wires, with the
-  # clock network and the chains held as before.
+  # before: a trial of R24 without this step left the SRAM's write data
+  # 8.6 ps short at SS on the routed wires. Setup and hold are repaired once
+  # more on those wires, with the clock network and the chains held as
+  # before.
   set fixed [hold_cells]
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
   repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
