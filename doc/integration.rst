@@ -9,7 +9,12 @@ defines what the ports and registers do, and the specification (*Archerfish-RTU
 specification*) explains how the unit is built.
 
 Both levels passed the sign-off command's whole run on the layouts of run R23 (commit
-91a2b70). Measured figures below name their run, and each is given once.
+91a2b70), and again in ``make signoff`` of release 1.0 (run R25, commit 159fa14), whose
+layout the hand-off views come from. Measured figures below name their run, and each is
+given once; those that name R23 were not measured again on R25's layout except where
+R25 is named, and the record of R25 and its excerpts in ``runs/reports/`` give R25's
+own sign-off figures (port registers within 30.4 ps of their mean, drop 0.59% and 1.08%,
+331 mW at TT).
 
 Hand-off
 ========
@@ -153,9 +158,10 @@ FF      336.8 ps             25.2 ps
 The run's excerpt keeps these lines for ``clk`` only, so the insertion delay of
 ``cfg_clk`` is not recorded. The tiles' registers are excluded from the mean, and the top
 clocks each tile's pin early by the tile's own insertion delay. The specification holds
-the tiles' clock pins to 20 ps of each other at SS and FF. That target is open: flat
-timing measured 30.5 ps at SS and 28.4 ps at FF (R23), while setup and hold met across
-the hierarchy in the same run.
+the tiles' clock pins to 20 ps of each other at SS and FF. The post-route ECO puts delay
+buffers ahead of the early tiles' clock pins to meet it, and flat timing of release 1.0
+(run R25) measured 15.4 ps at SS and 13.9 ps at FF (R23, without the buffers: 30.5 and
+28.4 ps).
 
 Port budgets
 ------------
@@ -363,7 +369,6 @@ typical-only model:
 
 These items are open:
 
-* the tap-to-tap skew of the tiles' clock pins (see Clocks);
 * the insertion delay of ``cfg_clk`` and the tile's drop figure, which the recorded
   excerpts of R23 do not keep;
 * the top's abstract and timing views, and the hand-off's SPEF, which no check has read;

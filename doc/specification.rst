@@ -302,15 +302,20 @@ top drives each tile's clock pin early by the tile's insertion delay, so the top
 tile's registers meet at the same arrival. Tap-to-tap skew is held to 20 ps at SS and FF,
 and the port registers to 45 ps (5% of the period) around the mean.
 
-That structure is not yet what the flow builds. The flow builds the tree with the layout
+That structure is not what the flow builds. The flow builds the tree with the layout
 tool's builder, with the tiles' clock pins as sinks whose insertion delay comes from the
-tile's timing view, and keeps the nets into the tiles' pins from repair. A script that
-built the planned trunks and taps and left only the leaf nets to the builder (run R21)
+tile's timing view, and keeps the nets into the tiles' pins from repair. The post-route
+ECO then balances the taps: on the wires extracted as sign-off extracts them, it takes
+each tile's registers as the arrival at its clock pin plus the tile view's own tree path
+at that pin's slew, and puts zero, one or two delay buffers ahead of each early tile's
+pin, so that every tile meets the latest one at SS and at FF. The buffers sit at the
+pins, are sized again for the wires that they got once routed, and setup and hold are
+repaired once more before the last route. In run R25 that estimate gave 15.4 ps at SS and 13.9 ps at FF, and flat
+timing measured the same, 15.4 and 13.9 ps, so the tap-to-tap target is met. A script that built the planned trunks and taps (run R21)
 matched the tiles' pins to 11.8 ps at SS and 7.7 ps at FF on the global route's
 estimate, but sign-off found the middle band's registers 112 ps after the mean of the
-port registers, against 25 ps with the builder's tree (R18). Its delay chains had been
-set against the flow's estimate of the arrivals, which sign-off's extracted wires moved
-by far more than the window allows. The tap-to-tap target therefore stays open.
+port registers, because its delay chains had been set against the flow's estimate of
+the arrivals; the balanced west and east trees of the plan are therefore not built.
 
 The fill registers (data, index and valid) and their clock gate sit in the north band by
 the fill pins, and the logic between them and the middle band (the valid-flag decoder,

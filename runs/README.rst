@@ -39,6 +39,8 @@ R19    rtu_top    route (trials)   \-69       \-         0      none      \-    
 R20    rtu_top    slack, slew      \-466      \-555      \-6    none      \-     6,816      50,476   (91a2b70), `R18`_
 R21    rtu_top    slack, clocks    \-476      \-1,193    \-92   none      \-     7,141      54,970   (91a2b70), `R21`_
 R23    rtu_top    sign-off         +21        0          +8     none      0      7,493      60,000   91a2b70, `R23`_
+R24    rtu_top    slack, slew      +2         0          +10    none      \-     7,489      59,726   2749f3a, `R24`_
+R25    both       sign-off         +15        0          +10    none      0      7,557      60,424   159fa14, `R25`_
 =====  =========  ===============  =========  =========  =====  ========  =====  =========  =======  =========================
 
 Function runs, by the sign-off command on the RTL (F01 to F04) and by the project's own
@@ -76,6 +78,8 @@ F06    bench, coverage, mutants (tile);     tile bench catches survivor 92 (cont
 .. _R19: R19_top_utilization.rst
 .. _R21: R21_top_designed_tree.rst
 .. _R23: R23_top_eco.rst
+.. _R24: R24_top_tap_balance.rst
+.. _R25: R25_release_1_0.rst
 .. _F02: F02_mutants.rst
 .. _F04: F04_mutants.rst
 .. _F06: F06_mutant_survivors.rst

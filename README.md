@@ -11,18 +11,16 @@ around a middle band that holds the SRAM, inside the top level `rtu_top`, target
 
 <img src="doc/images/rtu_top_routed.png" alt="routed top: 16 tiles and the SRAM in the middle band" height="400"> <img src="doc/images/rtu_tile_routed.png" alt="routed tile" height="200">
 
-*Left, the routed top of run R23 (125.17 x 991.44 um): tiles 0 to 7 above the middle
-band, the SRAM on its west side, tiles 8 to 15 below, the long nets on M7 over the west
-strip and the tiles. Right, the routed tile of run R11 (114.21 x 56.16 um). Both made by
-`make tile-final-image top-final-image`.*
+*Left, the routed top of run R25, release 1.0 (125.17 x 991.44 um): tiles 0 to 7 above
+the middle band, the SRAM on its west side, tiles 8 to 15 below, the long nets on M7 over
+the west strip and the tiles. Right, the routed tile of run R11 (114.21 x 56.16 um), which
+R25 rebuilt with the same sign-off figures. Both made by `make tile-final-image
+top-final-image`.*
 
-Both levels sign off: the sign-off command's whole runs give SIGNOFF PASS for the tile
-and for the top on the layouts of run R23 (commit 91a2b70), with the tile run first, as
-`make signoff` runs them. Two of the specification's targets are not met and stay open:
-the tap-to-tap skew of the tiles' clock pins in flat timing (30.5 ps against 20 ps), and
-the top's utilization (41.4% against 52%, which the specification shows cannot be reached
-with the SRAM at R0). `make signoff` from a clean checkout has not been run on this
-commit; it would also fail on the first of these, which flat timing checks.
+**Release 1.0 is commit 159fa14.** Its `make signoff` from a clean clone (run R25) gives
+SIGNOFF PASS for the tile and for the top, and every project check passes (flat timing, floorplan, fanout, stage balance, SLVT, four-state on the RTL and the routed top, scan flush, latency and throughput on the RTL and the routed netlist, pin map, bump sources, mutant proofs). One of the specification's targets is not
+met and stays open: the top's utilization, 41.7% against 52%, which the specification
+shows cannot be reached with the SRAM at R0 (bound 46.4%). See [Release](#release).
 
 ## Targets
 
@@ -31,27 +29,27 @@ figures are the sign-off command's; flow figures are the layout stages' own.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | tile: sign-off setup slack +33 ps; top: +20.7 ps at SS, met at TT and FF (R23; R17: -196 ps) | R11 b696c35, R23 91a2b70 |
-| hold at SS, TT and FF | met | tile: +10 ps; top: +8.4 ps (R23; R17: -41 ps) | R11 b696c35, R23 91a2b70 |
-| flat timing across the hierarchy, func and shift | met at SS and FF | met in func and shift at SS and FF: setup +13.8 ps (func, SS), hold +4.2 ps (func, FF); the paths from the top into the tiles +55.3 ps (R15: -94.6 ps) | R23 91a2b70 |
-| tap-to-tap skew of the tiles' clock pins | at most 20 ps at SS and FF | 30.5 ps at SS, 28.4 ps at FF in flat timing (R15: 51.6 and 40.0); the planned trees built by a script matched the pins to 11.8 and 7.7 ps at global route but failed the port window at sign-off (R21) | R23 91a2b70, R21 |
-| port registers' clock window | 5% of the period around the mean | 41.0 ps at SS, 31.2 ps at TT, 25.2 ps at FF from the mean (R15: 58.4 ps at FF) | R23 91a2b70 |
-| configuration clock | 5 ns, asynchronous | met at sign-off | R23 91a2b70 |
-| latency, port to port | one value, at most 20 cycles | 12 for every pair | F01 f8b6b8a, R23 91a2b70 |
-| throughput | 16 pairs a cycle less fill cycles | 15.75 pairs a cycle at a fill fraction of 1/64 (1.000 of the bound) | F01 f8b6b8a, R23 91a2b70 |
-| lanes | 12 to 16, nearest 460,000 cells | 16 (458,461 cells by the sign-off's count of both levels) | R01 f8b6b8a, R23 91a2b70 |
-| tile stage balance | at most 182 ps | 23.7 ps, routed | R23 91a2b70 |
-| fanout of rotation, exponent, error-bound registers | at most 32 loads | at most 26, routed | R23 91a2b70 |
-| SLVT share | at most 35% of cells | tile 32.7%, top 2.0%, routed | R23 91a2b70 |
-| utilization | tile 60%, top 52% | tile 67.7%, top 41.4% routed; with the SRAM at R0 the top's bound is 46.4% (specification, Floorplan) | R23 91a2b70, R19 |
-| channels between tiles | at most 10 um | 0 (tiles abut) | R23 91a2b70 |
-| outline | about 1:8; die_area_um2 at most 124,101 from the RTL freeze | 125.17 x 991.44 um (124,101 um2), 1:7.9 | R23 91a2b70 |
-| routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile signals M2-M5 with M6 for its supply pins; top M2-M7 | R11, R23 |
-| static IR drop | 0.5% tile, 1.5% top | tile passes; top 0.51% VDD, 1.02% VSS, fed at the bumps | R11 b696c35, R23 91a2b70 |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers at both levels; LVS passes (traced) | R11 b696c35, R23 91a2b70 |
-| RTL coverage | 90% of lines and branches | 100% and 100% | R23 91a2b70 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30, tile 28 of 30 and 20 of 20; the survivors are proved equivalent | F06 e429301, R23 91a2b70 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF PASS (R15: FAIL) | R23 91a2b70 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | tile: sign-off setup slack +30.6 ps; top: +15.1 ps at SS, met at TT and FF (R23: +20.7 ps; R17: -196 ps) | R25 159fa14 |
+| hold at SS, TT and FF | met | tile: +10.4 ps; top: +10.0 ps (R23: +8.4 ps; R17: -41 ps) | R25 159fa14 |
+| flat timing across the hierarchy, func and shift | met at SS and FF | met in func and shift at SS and FF: setup +15.3 ps (func, SS), hold +10.0 ps (func, FF); the paths from the top into the tiles +31.4 ps (R15: -94.6 ps) | R25 159fa14 |
+| tap-to-tap skew of the tiles' clock pins | at most 20 ps at SS and FF | 15.4 ps at SS, 13.9 ps at FF in flat timing, by delay buffers at the tiles' clock pins in the post-route ECO (R23: 30.5 and 28.4; R15: 51.6 and 40.0) | R25 159fa14, R24, R23 |
+| port registers' clock window | 5% of the period around the mean | 30.4 ps at SS, 23.4 ps at TT, 24.9 ps at FF from the mean (R23: 41.0 ps at SS; R15: 58.4 ps at FF) | R25 159fa14 |
+| configuration clock | 5 ns, asynchronous | met at sign-off; its port registers within 9.2 ps of their mean | R25 159fa14 |
+| latency, port to port | one value, at most 20 cycles | 12 for every pair, on the RTL and on the routed netlist | F01 f8b6b8a, R25 159fa14 |
+| throughput | 16 pairs a cycle less fill cycles | 15.75 pairs a cycle at a fill fraction of 1/64 (1.000 of the bound), on the RTL and on the routed netlist | F01 f8b6b8a, R25 159fa14 |
+| lanes | 12 to 16, nearest 460,000 cells | 16 (the tile 27,567 cells, the top's own 17,428, by the sign-off's count after synthesis) | R01 f8b6b8a, R25 159fa14 |
+| tile stage balance | at most 182 ps | 20.0 ps, routed (R23: 23.7 ps on the layout tool's extraction) | R25 159fa14 |
+| fanout of rotation, exponent, error-bound registers | at most 32 loads | at most 26, routed | R25 159fa14 |
+| SLVT share | at most 35% of cells | tile 32.7%, top 2.1%, routed | R25 159fa14 |
+| utilization | tile 60%, top 52% | tile 67.7%, top 41.7% routed; with the SRAM at R0 the top's bound is 46.4% (specification, Floorplan) | R25 159fa14, R19 |
+| channels between tiles | at most 10 um | 0 (tiles abut) | R25 159fa14 |
+| outline | about 1:8; die_area_um2 at most 124,101 from the RTL freeze | 125.17 x 991.44 um (124,101 um2), 1:7.9 | R25 159fa14 |
+| routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile signals M2-M5 with M6 for its supply pins; top M2-M7 | R11, R25 |
+| static IR drop | 0.5% tile, 1.5% top | tile passes; top 0.59% VDD, 1.08% VSS, fed at the bumps | R25 159fa14 |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers at both levels; LVS passes (traced) | R25 159fa14 |
+| RTL coverage | 90% of lines and branches | top 100% of 369 lines and 137 branches; tile 100% and 100% | R25 159fa14 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20, tile 28 of 30 and 20 of 20; the survivors are proved equivalent | F06 e429301, R25 159fa14 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF PASS | R25 159fa14 |
 
 ## Status
 
@@ -63,24 +61,38 @@ mutants caught, the other two proved equivalent), constraints by mode, the sign-
 configurations, the lane count, and the tile: routed, with views written from its
 extracted wires one corner a session, and signed off.
 
-Closed in the last runs (R18 to R23): the top's setup, hold and slew at every corner and
-mode (the group valid at rank 2, the scan pins beside their chains, the fill registers by
+Closed in the runs R18 to R25: the top's setup, hold and slew at every corner and mode
+(the group valid at rank 2, the scan pins beside their chains, the fill registers by
 their pins with their decoder held in the middle band, chains planned from legal places,
 and a post-route ECO on wires extracted as sign-off extracts them), the port registers'
-window and the functional scan budget. The design review's third reading (CR-1 to CR-10)
-lists what was found in the changed plan.
+window, the functional scan budget, the tap-to-tap skew of the tiles' clock pins (R25, the third attempt), and the core scan chain's end beside its
+pin (R25). The design review's third reading (CR-1 to CR-11) lists what was found in
+the changed plan.
 
-Open (the first two also in `signoff/pending` with their figures):
+Open (also in `signoff/pending` with their figures, where a limit is involved):
 
-* the tap-to-tap skew of the tiles' clock pins: 30.5 ps at SS and 28.4 ps at FF in flat
-  timing against 20 ps (R23). The flow uses the tree builder; the planned trunks, built by
-  a script, matched the pins at global route but missed the port registers' window at
-  sign-off (R21);
-* the top's utilization, 41.4% routed against 52% (R23). With the SRAM at R0 the bound
+* the top's utilization, 41.7% routed against 52% (R25). With the SRAM at R0 the bound
   is 46.4% (specification, section Floorplan), and trials of the least strips and bands
   reached 40.8% (R19);
-* the hold cells: about 34,600 in the routed top (R23), since each ray input needs about
-  50 ps at FF against the register its delay counts from (design review, CR-1).
+* the hold cells: about 35,000 in the routed top, since each ray input needs about 50 ps
+  at FF against the register its delay counts from (design review, CR-1);
+* the final stage's port budgets count from a register about 20 ps later at FF than
+  sign-off's mean, so its own report reads 5 output hold ends short by up to 4.3 ps
+  where sign-off finds +31.7 ps (R25); the cause was not traced;
+* the unordered one-edge power-up of the two resets, a listed miss of the four-state
+  check (`make four-state-powerup-order` fails; interface, section Resets, gives the
+  order that the check passes with).
+
+## Release
+
+Release 1.0 is commit 159fa14. `make signoff` ran from a fresh clone of it with an empty
+build folder (run R25, [record](runs/R25_release_1_0.rst)): the tile's and the top's whole
+sign-off runs give SIGNOFF PASS, with the figures in the table above, and every project check passes (`make signoff: every sign-off run and project check passed`, 2 h 51 min). CI
+(`.ci/run`, empty HOME) passed on the same commit. `make handoff` in that clone wrote
+the hand-off views; their checksums are in `runs/reports/handoff_R25.txt`, and
+[doc/integration.rst](doc/integration.rst) says how each was made and checked. Excerpts
+of the sign-off reports, flat timing and the project's checks of the run are in
+`runs/reports/` (`*_R25.txt`).
 
 ## Use
 
@@ -88,8 +100,8 @@ Open (the first two also in `signoff/pending` with their figures):
                        # tile and top through placement, equivalence, early sign-off,
                        # floorplan, fanout, four-state and scan flush checks, and the
                        # proofs of the equivalent mutants
-                       # (12 minutes on a fresh clone with an empty HOME at commit
-                       # 517d9f7, passing)
+                       # (19 minutes on a fresh clone with an empty HOME at commit
+                       # 159fa14, release 1.0, passing)
     make               # both levels from their sources to GDS, in build/
     make signoff       # the same, then the whole sign-off run of the tile and of the
                        # top and the project's checks on the routed design; it runs
