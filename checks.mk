@@ -10,12 +10,13 @@ CHECK_THREADS := 4
 
 .PHONY: four-state four-state-routed four-state-powerup-order scan-flush-tile scan-flush-top scan-flush-routed
 
-# The kit's models are of the RVT cells, and the design uses LVT and SLVT:
-# renamed copies are made at run time.
+# The kit's models are of the RVT cells, which the design uses for hold
+# alone, and of LVT and SLVT through renamed copies made at run time.
 KIT_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 KIT_MODELS    := $(notdir $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*.v))
 CHECK_KIT_L   := $(patsubst %.v,$(CHECKS)/kit/%_L.v,$(KIT_MODELS))
 CHECK_KIT_SL  := $(patsubst %.v,$(CHECKS)/kit/%_SL.v,$(KIT_MODELS))
+CHECK_KIT_R   := $(addprefix $(KIT_MODEL_DIR)/,$(KIT_MODELS))
 
 $(CHECKS)/kit/%_L.v: $(KIT_MODEL_DIR)/%.v
 	@mkdir -p $(@D)
@@ -38,40 +39,42 @@ four-state: $(CHECK_KIT_L)
 	  --simulate "$(call SIMULATE_COMMAND,$(FOUR_STATE)/files.f,four_state_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS))" \
 	  tb/four_state_tb.sv tb/models/fakeram_256x128.v $(sort $(wildcard rtl/*.sv)) $(CHECK_KIT_L)
 
-four-state-routed: $(CHECK_KIT_L) $(CHECK_KIT_SL)
+four-state-routed: $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R)
 	$(PYTHON) scripts/four_state_check.py --out $(FOUR_STATE_ROUTED) $(FOUR_STATE_RUNS) \
 	  --simulate "$(call SIMULATE_COMMAND,$(FOUR_STATE_ROUTED)/files.f,four_state_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS)) $(SIMULATE_NETLIST)" \
-	  tb/four_state_tb.sv tb/models/fakeram_256x128.v $(CHECK_KIT_L) $(CHECK_KIT_SL) $(ROUTED_NETLISTS)
+	  tb/four_state_tb.sv tb/models/fakeram_256x128.v $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R) $(ROUTED_NETLISTS)
 
 # The one-edge power-up with no order between the resets, on the routed top
 # alone (the RTL run does not see the hazard). It is a known miss and fails.
 FOUR_STATE_POWERUP := $(CHECKS)/four_state_powerup_order
 
-four-state-powerup-order: $(CHECK_KIT_L) $(CHECK_KIT_SL)
+four-state-powerup-order: $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R)
 	$(PYTHON) scripts/four_state_check.py --out $(FOUR_STATE_POWERUP) \
 	  --run "powerup_order=+reset_edges=1 +powerup=unordered" --timeout 600 \
 	  --simulate "$(call SIMULATE_COMMAND,$(FOUR_STATE_POWERUP)/files.f,four_state_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS)) $(SIMULATE_NETLIST)" \
-	  tb/four_state_tb.sv tb/models/fakeram_256x128.v $(CHECK_KIT_L) $(CHECK_KIT_SL) $(ROUTED_NETLISTS)
+	  tb/four_state_tb.sv tb/models/fakeram_256x128.v $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R) $(ROUTED_NETLISTS)
 
 # scan flush of the placed netlists, or with SCAN_STAGE=final of the routed
 # ones, the top with the tile's own netlist
 SCAN_STAGE ?= place
 SCAN_TILE  := $(CHECKS)/scan_tile_$(SCAN_STAGE)
 SCAN_TOP   := $(CHECKS)/scan_top_$(SCAN_STAGE)
+# The clock tree stage orders each chain by clock leaf and writes the map anew.
+SCAN_MAP   := scan_chains$(if $(filter place,$(SCAN_STAGE)),,_cts).tsv
 
 scan-flush-routed:
 	$(MAKE) --no-print-directory SCAN_STAGE=final scan-flush-tile scan-flush-top
 
-scan-flush-tile: build/rtu_tile/$(SCAN_STAGE).odb $(CHECK_KIT_L) $(CHECK_KIT_SL)
+scan-flush-tile: build/rtu_tile/$(SCAN_STAGE).odb $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R)
 	$(PYTHON) scripts/scan_flush.py --out $(SCAN_TILE) \
 	  --simulate "$(call SIMULATE_COMMAND,$(SCAN_TILE)/files.f,scan_flush_tile_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS)) $(SIMULATE_NETLIST)" \
-	  --netlist build/rtu_tile/rtu_tile.$(SCAN_STAGE).v --chains build/rtu_tile/scan_chains.tsv \
-	  tb/scan_flush_bench.sv tb/scan_flush_tile_tb.sv $(CHECK_KIT_L) $(CHECK_KIT_SL) build/rtu_tile/rtu_tile.$(SCAN_STAGE).v
+	  --netlist build/rtu_tile/rtu_tile.$(SCAN_STAGE).v --chains build/rtu_tile/$(SCAN_MAP) \
+	  tb/scan_flush_bench.sv tb/scan_flush_tile_tb.sv $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R) build/rtu_tile/rtu_tile.$(SCAN_STAGE).v
 
-scan-flush-top: build/rtu_tile/$(SCAN_STAGE).odb build/rtu_top/$(SCAN_STAGE).odb $(CHECK_KIT_L) $(CHECK_KIT_SL)
+scan-flush-top: build/rtu_tile/$(SCAN_STAGE).odb build/rtu_top/$(SCAN_STAGE).odb $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R)
 	$(PYTHON) scripts/scan_flush.py --out $(SCAN_TOP) \
 	  --simulate "$(call SIMULATE_COMMAND,$(SCAN_TOP)/files.f,scan_flush_top_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS)) $(SIMULATE_NETLIST)" \
-	  --netlist build/rtu_top/rtu_top.$(SCAN_STAGE).v --chains build/rtu_top/scan_chains.tsv \
-	  --block rtu_tile=build/rtu_tile/scan_chains.tsv --cfg-chain last \
-	  tb/scan_flush_bench.sv tb/scan_flush_top_tb.sv tb/models/fakeram_256x128.v $(CHECK_KIT_L) $(CHECK_KIT_SL) \
+	  --netlist build/rtu_top/rtu_top.$(SCAN_STAGE).v --chains build/rtu_top/$(SCAN_MAP) \
+	  --block rtu_tile=build/rtu_tile/$(SCAN_MAP) --cfg-chain last \
+	  tb/scan_flush_bench.sv tb/scan_flush_top_tb.sv tb/models/fakeram_256x128.v $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R) \
 	  build/rtu_tile/rtu_tile.$(SCAN_STAGE).v build/rtu_top/rtu_top.$(SCAN_STAGE).v

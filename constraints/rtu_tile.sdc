@@ -53,6 +53,31 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Output hold in the layout flow
+# For an output's hold check the layout flow's timer takes the reference register's late clock arrival, where
+# sign-off's timer takes its early one (34 ps sooner at the top's FF corner in R25), so hold repair padded every
+# output for the gap. In the flow's sessions of both corners, the minimum output delays are raised by the
+# reference's early-to-late spread at FF, which puts the flow's hold requirement where sign-off's is. Sign-off's
+# modes and the one-corner sessions that write views keep 0.
+proc flow_output_hold_offset {outside} {
+    global constraint_mode
+    set at [lsearch -exact $outside -reference_pin]
+    if {$constraint_mode ne "" || $at < 0} {
+        return 0
+    }
+    set scenes [lmap scene [sta::scenes] { $scene name }]
+    if {[llength $scenes] < 2 || "ff" ni $scenes} {
+        return 0
+    }
+    set pin [lindex $outside [expr {$at + 1}]]
+    with_output_to_variable text {report_arrival -scene ff -digits 6 $pin}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> first second]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    return [expr {abs($second - $first)}]
+}
+set output_hold [flow_output_hold_offset $outside]
+
 # Lane inputs
 # The second west-strip rank drives them from a few um away: about 80 ps of scan-flop clock-to-output at SS and
 # 70 ps for the strip's buffer and wire.
@@ -79,7 +104,7 @@ set_input_delay {*}$outside -min 0 $reset_input
 # and wire.
 set result_outputs [get_ports out_*]
 set_output_delay {*}$outside -max 100 $result_outputs
-set_output_delay {*}$outside -min 0 $result_outputs
+set_output_delay {*}$outside -min $output_hold $result_outputs
 
 # Scan chains
 # Chain ends meet the west-strip ranks, the east-strip egress or the top's scan pins, some of them half a column away.
@@ -89,7 +114,7 @@ set_input_delay {*}$outside -max [expr {0.25 * $core_period}] $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set scan_outputs [get_ports scan_out*]
 set_output_delay {*}$outside -max [expr {0.25 * $core_period}] $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+set_output_delay {*}$outside -min $output_hold $scan_outputs
 
 # scan_en changes only between test phases, with the clock stopped or slow, so it claims no time outside.
 # Sign-off holds it by case analysis, and the layout flow times its tree against clk.

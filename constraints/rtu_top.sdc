@@ -67,6 +67,32 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set config_outside [at_mean_arrival cfg_clk]
 
+# Output hold in the layout flow
+# For an output's hold check the layout flow's timer takes the reference register's late clock arrival, where
+# sign-off's timer takes its early one, 34 ps sooner at FF. R25's final stage thus found five output ends 4.3 ps
+# short that sign-off passed by 31.7 ps, and hold repair padded every output for the gap. In the flow's sessions of
+# both corners, the minimum output delays are raised by the reference's early-to-late spread at FF, which puts the
+# flow's hold requirement where sign-off's is. Sign-off's modes and the one-corner sessions that write views keep 0.
+proc flow_output_hold_offset {outside} {
+    global constraint_mode
+    set at [lsearch -exact $outside -reference_pin]
+    if {$constraint_mode ne "" || $at < 0} {
+        return 0
+    }
+    set scenes [lmap scene [sta::scenes] { $scene name }]
+    if {[llength $scenes] < 2 || "ff" ni $scenes} {
+        return 0
+    }
+    set pin [lindex $outside [expr {$at + 1}]]
+    with_output_to_variable text {report_arrival -scene ff -digits 6 $pin}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> first second]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    return [expr {abs($second - $first)}]
+}
+set core_output_hold [flow_output_hold_offset $core_outside]
+set config_output_hold [flow_output_hold_offset $config_outside]
+
 # Ray-node input, west edge
 set ray_inputs [get_ports ray_*]
 set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $ray_inputs
@@ -80,7 +106,7 @@ set_input_delay {*}$core_outside -min 0 $fill_inputs
 # Results, east edge
 set result_outputs [get_ports res_*]
 set_output_delay {*}$core_outside -max [expr {0.45 * $core_period}] $result_outputs
-set_output_delay {*}$core_outside -min 0 $result_outputs
+set_output_delay {*}$core_outside -min $core_output_hold $result_outputs
 
 # Register port, north edge
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
@@ -88,7 +114,7 @@ set_input_delay {*}$config_outside -max [expr {0.50 * $config_period}] $register
 set_input_delay {*}$config_outside -min 0 $register_inputs
 set register_outputs [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$config_outside -max [expr {0.50 * $config_period}] $register_outputs
-set_output_delay {*}$config_outside -min 0 $register_outputs
+set_output_delay {*}$config_outside -min $config_output_hold $register_outputs
 
 # Scan chains, north edge
 # The last chain holds the configuration domain and shifts on cfg_clk, every other one on clk. In shift mode the tester
@@ -112,11 +138,11 @@ set config_scan_output [get_ports "scan_out\[[expr {$scan_chains - 1}]\]"]
 set_input_delay {*}$core_outside -max [expr {$scan_share * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max [expr {$scan_share * $core_period}] $core_scan_outputs
-set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_output_delay {*}$core_outside -min $core_output_hold $core_scan_outputs
 set_input_delay {*}$config_outside -max [expr {$scan_share * $config_period}] $config_scan_input
 set_input_delay {*}$config_outside -min 0 $config_scan_input
 set_output_delay {*}$config_outside -max [expr {$scan_share * $config_period}] $config_scan_output
-set_output_delay {*}$config_outside -min 0 $config_scan_output
+set_output_delay {*}$config_outside -min $config_output_hold $config_scan_output
 
 # scan_en and test_mode are changed only between test phases, with the clocks stopped or slow, so they claim no time
 # outside. Sign-off holds both by case analysis, and the layout flow times their trees against clk.

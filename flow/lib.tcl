@@ -8,10 +8,11 @@ proc build_path {name} {
   return $::env(FLOW_BUILD)/$name
 }
 
-# Standard-cell Liberty files of one corner (SS, FF or TT), LVT and SLVT
+# Standard-cell Liberty files of one corner (SS, FF or TT): LVT and SLVT,
+# which synthesis maps to, and RVT, whose delay cells serve hold repair only
 proc cell_libraries {corner} {
   set files {}
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     lappend files \
       [kit_path lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz] \
       [kit_path lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz] \
@@ -28,6 +29,7 @@ proc read_kit {corners macro_lefs macro_libs} {
   read_lef [kit_path lef/asap7_tech_1x_201209.lef]
   read_lef [kit_path lef/asap7sc7p5t_28_L_1x_220121a.lef]
   read_lef [kit_path lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+  read_lef [kit_path lef/asap7sc7p5t_28_R_1x_220121a.lef]
   foreach lef $macro_lefs {
     read_lef $lef
   }
@@ -45,10 +47,31 @@ proc read_kit {corners macro_lefs macro_libs} {
   }
 }
 
-# Kit wire values and the cells that repair may not use
+# Kit wire values and the cells that repair may not use. RVT cells are
+# barred from every repair but that of hold.
 proc set_timing_setup {} {
   source [kit_path setRC.tcl]
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFFLQN* DHL* DLL* SDFL*}
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFFLQN* DHL* DLL* SDFL* *_ASAP7_75t_R}
+}
+
+# Hold repair adds the kit's RVT delay cell HB3xp67 besides the LVT buffers.
+# At FF it gives 34 ps for 0.09 um2 and 0.66 fF of input, where a BUFx2 LVT
+# gives 12 ps for 0.07 um2 and 0.60 fF (Liberty, 10 ps slew, 1.5 fF load),
+# and repair puts one cell a step, so an input that needed four or five
+# buffers takes one or two. With HB1 to HB3 allowed, repair took the
+# smallest and the counts hardly fell (R26).
+set ::hold_cell_masters {HB3xp67_ASAP7_75t_R}
+
+# Runs a repair with the hold cells allowed, and bars them again after it
+proc with_hold_cells {script} {
+  if {[llength $::hold_cell_masters]} {
+    unset_dont_use [get_lib_cells $::hold_cell_masters]
+  }
+  catch {uplevel 1 $script} result options
+  if {[llength $::hold_cell_masters]} {
+    set_dont_use [get_lib_cells $::hold_cell_masters]
+  }
+  return -options $options $result
 }
 
 proc read_stage {name} {
@@ -157,10 +180,11 @@ proc is_filler {master} {
   return [regexp {^(FILLER|DECAP)} $master]
 }
 
-# LVT and SLVT cells, taps and fillers aside
+# LVT, SLVT and RVT cells, taps and fillers aside
 proc vt_counts {} {
   set lvt 0
   set slvt 0
+  set rvt 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {[is_filler $name]} {
@@ -169,9 +193,11 @@ proc vt_counts {} {
       incr slvt
     } elseif {[string match *_ASAP7_75t_L $name] && ![string match TAPCELL* $name]} {
       incr lvt
+    } elseif {[string match *_ASAP7_75t_R $name]} {
+      incr rvt
     }
   }
-  return [list $lvt $slvt]
+  return [list $lvt $slvt $rvt]
 }
 
 # The flow stops on an unconstrained end, a supply pin off the grid or an
@@ -260,14 +286,15 @@ proc report_floorplan {file target} {
 
 proc report_placed_design {file} {
   set block [ord::get_db_block]
-  lassign [vt_counts] lvt slvt
+  lassign [vt_counts] lvt slvt rvt
   set cells [standard_cell_area]
   set out [open $file w]
   puts $out [format "instances %d" [llength [$block getInsts]]]
-  puts $out [format "cells %d" [expr {$lvt + $slvt}]]
+  puts $out [format "cells %d" [expr {$lvt + $slvt + $rvt}]]
   puts $out [format "cell_area_um2 %.1f" $cells]
   puts $out [format "utilization_pct %.1f" [utilization]]
-  puts $out [format "slvt_pct %.1f" [expr {100.0 * $slvt / max(1, $lvt + $slvt)}]]
+  puts $out [format "slvt_pct %.1f" [expr {100.0 * $slvt / max(1, $lvt + $slvt + $rvt)}]]
+  puts $out [format "hold_cells %d" [hold_cell_count]]
   puts $out [format "setup_wns_ps %.1f" [expr {min(0, [sta::worst_slack -max])}]]
   puts $out [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
   puts $out [format "hold_wns_ps %.1f" [expr {min(0, [sta::worst_slack -min])}]]
@@ -505,8 +532,8 @@ proc limit_slvt {limit} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   for {set round 1} {$round <= 40} {incr round} {
-    lassign [vt_counts] lvt slvt
-    set excess [expr {$slvt - int($limit * ($lvt + $slvt))}]
+    lassign [vt_counts] lvt slvt rvt
+    set excess [expr {$slvt - int($limit * ($lvt + $slvt + $rvt))}]
     if {$excess <= 0} {
       break
     }
@@ -529,8 +556,9 @@ proc limit_slvt {limit} {
     }
     puts [format "slvt: round %d, %d cells to LVT, worst slack %.1f" $round $count [sta::worst_slack -max]]
   }
-  lassign [vt_counts] lvt slvt
-  puts [format "slvt: %.1f%% of %d cells" [expr {100.0 * $slvt / ($lvt + $slvt)}] [expr {$lvt + $slvt}]]
+  lassign [vt_counts] lvt slvt rvt
+  set cells [expr {$lvt + $slvt + $rvt}]
+  puts [format "slvt: %.1f%% of %d cells" [expr {100.0 * $slvt / $cells}] $cells]
 }
 
 # New cells join a region. The placers keep cells of no region out of the
@@ -770,4 +798,15 @@ proc open_abstract_layers {lef layers} {
   set file [open $lef w]
   puts -nonewline $file [join $kept \n]
   close $file
+}
+
+# Cells that hold repair put in, by the name that it gives them
+proc hold_cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
 }

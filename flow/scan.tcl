@@ -375,3 +375,178 @@ proc stitch_scan_chains {chains} {
     puts "scan: chain $chain has [llength $links] links"
   }
 }
+
+# Chains in the order of the clock tree's leaves
+# Once the tree is built, each chain visits the flops of one leaf net after
+# another, so that most links join two flops on the same leaf and share
+# their whole clock path. A link across leaves needs hold cells for the skew
+# and the derate on the unshared part. The chains keep their flops, their
+# first link and their last flop, which lies beside the scan output pin.
+# A link on a held net (a repeated one) stays too, and the flops between
+# held links are ordered among themselves. Leaves follow each other by
+# their place in the chain's old order.
+proc order_chains_by_leaf {file} {
+  set block [ord::get_db_block]
+  set chains [read_chains $file]
+  set reordered {}
+  set crossings_before 0
+  set crossings_after 0
+  dict for {chain names} $chains {
+    set insts [lmap name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "scan: chain $chain member $name not in the design"
+      }
+      set inst
+    }]
+    set order {}
+    set start 0
+    for {set index 1} {$index <= [llength $insts]} {incr index} {
+      if {$index == [llength $insts] || [held_link [lindex $insts $index]]} {
+        lappend order {*}[order_by_leaf [lrange $insts $start [expr {$index - 1}]]]
+        set start $index
+      }
+    }
+
+    incr crossings_before [leaf_crossings $insts]
+    incr crossings_after [leaf_crossings $order]
+    restitch_chain $chain $insts $order
+    dict set reordered $chain $order
+  }
+  remove_unloaded_buffers
+  puts "scan: links across clock leaves $crossings_before before, $crossings_after after"
+  return $reordered
+}
+
+proc held_link {inst} {
+  set input [$inst findITerm SI]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return 0
+  }
+  return [[$input getNet] isDoNotTouch]
+}
+
+# A run of flops with its ends kept, the rest grouped by leaf
+proc order_by_leaf {insts} {
+  if {[llength $insts] <= 2} {
+    return $insts
+  }
+  set first [lindex $insts 0]
+  set last [lindex $insts end]
+  set middle [lrange $insts 1 end-1]
+
+  set groups {}
+  set index 0
+  foreach inst $middle {
+    dict lappend groups [clock_leaf $inst] [list $index $inst]
+    incr index
+  }
+  set ranked {}
+  dict for {leaf members} $groups {
+    set total 0
+    foreach member $members {
+      incr total [lindex $member 0]
+    }
+    set rank [expr {double($total) / [llength $members]}]
+    if {$leaf eq [clock_leaf $first]} {
+      set rank -1
+    }
+    if {$leaf eq [clock_leaf $last]} {
+      set rank inf
+    }
+    lappend ranked [list $rank $leaf]
+  }
+  set order [list $first]
+  foreach item [lsort -real -index 0 $ranked] {
+    foreach member [dict get $groups [lindex $item 1]] {
+      lappend order [lindex $member 1]
+    }
+  }
+  lappend order $last
+  return $order
+}
+
+# Chain map as written by write_chains: chain to instance names in order
+proc read_chains {file} {
+  set in [open $file]
+  gets $in header
+  set chains {}
+  while {[gets $in line] >= 0} {
+    lassign [split $line \t] chain position name
+    dict lappend chains $chain $name
+  }
+  close $in
+  return $chains
+}
+
+# The net on a flop's clock pin, or the instance itself for a block
+proc clock_leaf {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} {
+    return [$inst getName]
+  }
+  return [[$clock getNet] getName]
+}
+
+proc leaf_crossings {insts} {
+  set count 0
+  foreach previous [lrange $insts 0 end-1] next [lrange $insts 1 end] {
+    if {[clock_leaf $previous] ne [clock_leaf $next]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Each member's scan input joined to the scan output of the member before it
+# in the new order. A tile's scan output is that of the tile chain whose
+# number has the top chain's parity.
+proc restitch_chain {chain old new} {
+  set before {}
+  foreach previous [lrange $old 0 end-1] next [lrange $old 1 end] {
+    dict set before $next $previous
+  }
+  foreach previous [lrange $new 0 end-1] next [lrange $new 1 end] {
+    if {[dict get $before $next] eq $previous} {
+      continue
+    }
+    if {[[$previous getMaster] getName] eq "rtu_tile"} {
+      set output [$previous findITerm "scan_out\[[expr {$chain % 2}]\]"]
+    } else {
+      set output [$previous findITerm QN]
+    }
+    set input [$next findITerm SI]
+    set net [output_net $output]
+    $input disconnect
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $input connect $net
+    $net setDoNotTouch $held
+  }
+}
+
+# Buffers whose output no longer reaches a pin, as left on the old links
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  puts "scan: $removed buffers left without loads removed"
+}

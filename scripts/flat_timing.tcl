@@ -45,6 +45,7 @@ if {$openroad} {
   read_lef [kit_path lef/asap7_tech_1x_201209.lef]
   read_lef [kit_path lef/asap7sc7p5t_28_L_1x_220121a.lef]
   read_lef [kit_path lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+  read_lef [kit_path lef/asap7sc7p5t_28_R_1x_220121a.lef]
   read_lef [kit_path lef/fakeram_256x128.lef]
 }
 foreach lib [cell_libraries $corner] {

@@ -12,7 +12,7 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 
 
 def count(path):
-    counts = {"L": 0, "SL": 0}
+    counts = {"L": 0, "SL": 0, "R": 0}
     in_components = False
     declared = None
     seen = 0
@@ -35,8 +35,6 @@ def count(path):
             flavour = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
             if PHYSICAL.match(master) or not flavour:
                 continue
-            if flavour.group(1) == "R":
-                raise ValueError("%s: RVT cell %s" % (path, master))
             counts[flavour.group(1)] += 1
     if declared is None or seen != declared:
         raise ValueError("%s: COMPONENTS declares %s and lists %d" % (path, declared, seen))
@@ -54,7 +52,7 @@ def main():
         except (OSError, ValueError) as error:
             print("error: %s" % error)
             return 2
-        cells = counts["L"] + counts["SL"]
+        cells = counts["L"] + counts["SL"] + counts["R"]
         if cells == 0:
             print("error: %s: no standard cells" % path)
             return 2
@@ -62,8 +60,8 @@ def main():
         verdict = "ok" if share <= LIMIT_PCT else "MISS"
         if share > LIMIT_PCT:
             status = 1
-        print("%s slvt/share %s: %d of %d cells, %.1f%% (at most %.0f%%)"
-              % (verdict, path, counts["SL"], cells, share, LIMIT_PCT))
+        print("%s slvt/share %s: %d of %d cells, %.1f%% (at most %.0f%%), %d of them RVT"
+              % (verdict, path, counts["SL"], cells, share, LIMIT_PCT, counts["R"]))
     return status
 
 

@@ -23,7 +23,7 @@ set open_layers {M6}
 # placement
 set buffer_ports 1
 set opt_options {}
-set aim_options {}
+set aim_options {-coupling 1}
 set place_options {}
 set place_density 0.68
 set hold_margin 10
@@ -52,10 +52,10 @@ set stage_registers {
 
 # routing: the platform's capacity cut on every signal layer
 set route_adjustment {M2-M5 0.25}
-# Fillers of both threshold flavours, since a gap between SLVT cells needs
-# an SLVT filler to keep the implant continuous.
+# Fillers of each threshold flavour, since a gap between SLVT or RVT cells
+# needs a filler of the same flavour to keep the implant continuous.
 set fill_cells {}
-foreach vt {L SL} {
+foreach vt {L SL R} {
   foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }

@@ -97,10 +97,10 @@ set slvt_limit 0.35
 # routing: capacity held back for detailed routing, by layer. The long
 # nets over the tiles and in the strips run on M4 to M7, which carry few pins.
 set route_adjustment {M2-M3 0.25 M4-M7 0.1}
-# Fillers of both threshold flavours, since a gap between SLVT cells needs
-# an SLVT filler to keep the implant continuous.
+# Fillers of each threshold flavour, since a gap between SLVT or RVT cells
+# needs a filler of the same flavour to keep the implant continuous.
 set fill_cells {}
-foreach vt {L SL} {
+foreach vt {L SL R} {
   foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }

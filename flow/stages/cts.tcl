@@ -2,6 +2,7 @@
 # hold at the fast one against the propagated clock
 
 source flow/lib.tcl
+source flow/scan.tcl
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 
 read_kit $corners $macro_lefs $macro_libs
@@ -12,6 +13,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # tree
 source flow/$::env(FLOW_LEVEL)/clock.tcl
+
+# scan chains along the tree's leaves
+set chains [order_chains_by_leaf [build_path scan_chains.tsv]]
+write_chains [build_path scan_chains_cts.tsv] [dict map {chain insts} $chains {flop_links $insts}]
 detailed_placement
 
 # The port delays follow the tree's mean arrival once it is built, so the
@@ -26,7 +31,9 @@ repair_design
 repair_timing -setup
 limit_slvt $slvt_limit
 repair_timing -setup -skip_vt_swap
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_connect
 

@@ -81,7 +81,9 @@ if {[llength $released]} {
 
 # No slew repair follows: after the hold cells it strung buffers into
 # register outputs beside them and cost the tile inputs 250 ps.
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+with_hold_cells {
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+}
 release_cells $fixed
 adopt_into_regions
 
@@ -111,7 +113,9 @@ if {[info exists tap_delay_cells]} {
   # before.
   set fixed [hold_cells]
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+  with_hold_cells {
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+  }
   release_cells $fixed
   adopt_into_regions
   set markers [route_changes $before $fill_cells [build_path eco_drc.rpt]]

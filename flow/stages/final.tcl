@@ -47,7 +47,8 @@ write_sdc [build_path $top.final.sdc]
 write_db [build_path final.odb]
 write_def [build_path final.def]
 
-set cell_gds [list [kit_path gds/asap7sc7p5t_28_L_220121a.gds] [kit_path gds/asap7sc7p5t_28_SL_220121a.gds]]
+set cell_gds [list [kit_path gds/asap7sc7p5t_28_L_220121a.gds] [kit_path gds/asap7sc7p5t_28_SL_220121a.gds] \
+  [kit_path gds/asap7sc7p5t_28_R_220121a.gds]]
 write_gds -tech [kit_path KLayout/asap7.lyt] -cells [concat $cell_gds $block_gds] \
   -allow_empty $gds_allow_empty {*}[expr {[llength $blocks] ? [list -blocks $blocks] : {}}] \
   [build_path final.gds]

@@ -30,7 +30,9 @@ repair_design
 repair_timing -setup
 limit_slvt $slvt_limit
 repair_timing -setup -skip_vt_swap
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file [build_path congestion_repair.rpt]

@@ -85,7 +85,9 @@ if {![info exists place_repair_options]} {
 repair_timing -setup {*}$place_repair_options
 limit_slvt $slvt_limit
 repair_timing -setup -skip_vt_swap {*}$place_repair_options
-repair_timing -hold -hold_margin $hold_margin {*}$place_repair_options
+with_hold_cells {
+  repair_timing -hold -hold_margin $hold_margin {*}$place_repair_options
+}
 adopt_into_regions
 detailed_placement
 global_connect
