@@ -354,6 +354,20 @@ does, reads those wires before the constraints, so that the port budgets count f
 same mean clock arrival, and repairs slew, setup and hold with 10 ps and 10% margins,
 routing again only the nets that it touched.
 
+Hold at an input port is set mostly by the clock's insertion delay. Its budget counts
+from a register near the mean arrival, whose early arrival launches the input, while the
+capture register's late arrival closes the window, so about a tenth of the insertion
+delay (31 of some 46 ps at FF in release 1.0) must be made up on the input path (design
+review, CR-1). Four choices keep the hold cells that this takes few. Hold repair adds
+the kit's RVT delay cell HB3xp67, one 34 ps step at FF where an LVT BUFx2 gives 12 ps.
+The scan chains are ordered by clock leaf once the tree is built (see Test). The
+layout stages read an output's hold requirement at the reference register's early
+arrival, as sign-off does, because the layout tool's timer takes the late one and
+padded every output by the 5% derate each way on that clock path. The tile's routing
+stages read coupling by the tables, as the top's do and as sign-off does. Release 1.0
+routed about 35,000 hold cells into the top and 3,220 into each tile (R25); the runs
+R26 to R30 trace each cause and its fix.
+
 Every register-to-register stage inside the tile must carry enough logic that the slowest
 and the fastest differ by no more than 182 ps (20% of the period). We merge thin steps
 instead of spreading them out, which is why the align step sits in front of R1 and the
@@ -380,7 +394,11 @@ lockup latch is needed. Every chain but chain 33 finishes beside its ``scan_out`
 (see Floorplan). The lane chains run through their strip towards its south-west corner,
 and chain 32 takes the fill data register in the north band first, then comes back down
 through the middle band and ends on the SRAM write data copy register nearest its
-``scan_out`` pin. Each register group has a
+``scan_out`` pin. Once the clock tree is built, each chain is ordered again by clock
+leaf, so that consecutive flops share their whole clock path and a scan link needs no
+hold cell. A chain keeps its flops, its first link, its last flop and any link that was
+routed as a repeater chain, and the leaves follow each other in the order of the chain's
+placed route. Each register group has a
 clock gate behind ``rtu_clock_gate``, enabled by that group's valid, with ``scan_en`` as
 its test enable. ``scan_en`` has a buffer tree.
 

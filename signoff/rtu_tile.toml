@@ -65,3 +65,13 @@ plusargs = ["+seed=1", "+seed=2"]
 # power of the named copy in the top's workload run
 [power]
 workload = "test=workload"
+
+# Release 1.1 takes hold cells out at their causes. Release 1.0's tile held
+# 3,220 of them (256 um2 and 0.82 mW of 18.08 mW), half on scan links.
+[[goal]]
+figure = "cell_area_um2"
+max = 4200
+
+[[goal]]
+figure = "power_mw"
+max = 17.7

@@ -99,6 +99,17 @@ lib = { slow = "build/rtu_tile/views/rtu_tile_ss.lib", typical = "build/rtu_tile
 figure = "die_area_um2"
 max = 124101
 
+# Release 1.1 takes hold cells out at their causes. Release 1.0 spent 40% of
+# the top's own cell area (2,945 of 7,321 um2) and 11.7 of its 36.8 mW on
+# them, so the top's area and the block's power at TT come down with them.
+[[goal]]
+figure = "cell_area_um2"
+max = 6000
+
+[[goal]]
+figure = "power_mw"
+max = 320
+
 # power from the workload run
 [power]
 workload = "test=workload"

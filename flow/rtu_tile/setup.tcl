@@ -23,10 +23,16 @@ set open_layers {M6}
 # placement
 set buffer_ports 1
 set opt_options {}
+# Coupling is read by the tables alone, as at the top and at sign-off: read
+# as crosstalk it had hold repair add some 600 cells at global route (R29).
 set aim_options {-coupling 1}
 set place_options {}
 set place_density 0.68
 set hold_margin 10
+# Read by the tables alone, as the top's stages and sign-off read them, the
+# routed tile met setup at sign-off by only 1.8 ps (R30), and the top's flat
+# timing reads the tiles' inner paths again.
+set route_setup_margin 35
 set slvt_limit 0.35
 
 # broadcast registers cloned after the first global placement

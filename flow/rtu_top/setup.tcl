@@ -87,6 +87,7 @@ set aim_options {-coupling 1}
 set place_options {-keep_resize_below_overflow 0}
 set place_density 0.60
 set hold_margin 10
+set route_setup_margin 0
 # The port delays count from the register nearest the mean clock arrival.
 # The final stage picks it again on the extracted wires, as sign-off does,
 # since the clock's mean moved by 50 to 66 ps from the placement's estimate

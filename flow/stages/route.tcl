@@ -26,7 +26,7 @@ global_connect
 global_route -congestion_report_file [build_path congestion_route.rpt]
 detailed_route -output_drc [build_path route_drc.rpt] -verbose 1
 with_hold_cells {
-  repair_routed_timing -hold_margin $hold_margin \
+  repair_routed_timing -setup_margin $route_setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file [kit_path rcx_patterns.rules]]
 }
 set markers [finish_route]
