@@ -24,14 +24,14 @@ TOP_THREADS  := 8
 TILE_RTL := $(sort $(wildcard rtl/rtu_tile*.sv)) rtl/rtu_clock_gate.sv
 TOP_RTL  := $(sort $(wildcard rtl/*.sv))
 
-SS_LIBS = $(foreach vt,LVT SLVT,\
+SS_LIBS = $(foreach vt,LVT SLVT RVT,\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
@@ -292,7 +292,7 @@ handoff: tile-views top-views
 # of them run, and the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := 8
-PROJECT_CHECKS := routed-fanout routed-balance routed-slvt routed-floorplan-check four-state \
+PROJECT_CHECKS := routed-fanout routed-balance routed-slvt routed-hold-cells routed-floorplan-check four-state \
   four-state-routed scan-flush-routed flat-timing perf-check perf-check-routed pin-map-check \
   mutant-proofs
 
@@ -340,6 +340,14 @@ routed-balance: $(TILE)/final.gds
 routed-slvt: $(TILE)/final.gds $(TOP)/final.gds
 	$(PYTHON) scripts/vt_share.py $(TILE)/final.def $(TOP)/final.def
 
+# Hold cells of the routed levels against each level's bound
+routed-hold-cells: $(TILE)/final.gds $(TOP)/final.gds
+	$(PYTHON) scripts/hold_cells.py $(TILE)/final.def --lef $(CELL_LEFS) > $(TILE)/hold_cells.rpt; \
+	  status=$$?; tail -1 $(TILE)/hold_cells.rpt; \
+	$(PYTHON) scripts/hold_cells.py $(TOP)/final.def --lef $(CELL_LEFS) $(SRAM_LEF) $(TILE_VIEWS) \
+	  > $(TOP)/hold_cells.rpt; top_status=$$?; tail -1 $(TOP)/hold_cells.rpt; \
+	  exit $$(( status > top_status ? status : top_status ))
+
 # The routed levels against the floorplan and scan targets
 routed-floorplan-check: $(TILE)/final.gds $(TOP)/final.gds
 	$(PYTHON) scripts/floorplan_check.py --level rtu_tile --def $(TILE)/final.def \
@@ -352,4 +360,19 @@ routed-floorplan-check: $(TILE)/final.gds $(TOP)/final.gds
 	  exit $$(( status > top_status ? status : top_status ))
 
 .PHONY: tile-final-image top-final-image top-views handoff signoff routed-floorplan-check routed-fanout \
-  routed-balance routed-slvt
+  routed-balance routed-slvt routed-hold-cells
+
+# Hold of a stage as sign-off reads it, one corner and mode a session, for
+# judging a change before routing, e.g. make stage-hold LEVEL=rtu_top STAGE=grt
+LEVEL  ?= rtu_top
+STAGE  ?= grt
+CORNER ?= FF
+MODE   ?= func
+
+.PHONY: stage-hold
+
+stage-hold:
+	FLOW_LEVEL=$(LEVEL) FLOW_BUILD=build/$(LEVEL) FLOW_SDC=constraints/$(LEVEL).sdc FLOW_TILE_VIEWS=$(TILE)/views \
+	  PLATFORM_DIR=$(PLATFORM_DIR) HOLD_STAGE=$(STAGE) HOLD_CORNER=$(CORNER) SIGNOFF_MODE=$(MODE) \
+	  $(OPENROAD) -threads 4 -no_splash -exit scripts/stage_hold.tcl > build/$(LEVEL)/hold_$(STAGE).log 2>&1; \
+	  status=$$?; cat build/$(LEVEL)/hold_$(STAGE)_$(MODE)_$(shell echo $(CORNER) | tr A-Z a-z).rpt; exit $$status
