@@ -293,7 +293,7 @@ handoff: tile-views top-views
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := 8
 PROJECT_CHECKS := routed-fanout routed-balance routed-slvt routed-hold-cells routed-floorplan-check four-state \
-  four-state-routed scan-flush-routed flat-timing perf-check perf-check-routed pin-map-check \
+  four-state-routed scan-flush-routed flat-timing perf-check perf-check-routed pin-map-check handoff-views-check \
   mutant-proofs
 
 signoff: tile-views top-final tile-final-image top-final-image
@@ -326,6 +326,35 @@ pin-map: $(TOP)/final.gds
 
 pin-map-check: $(TOP)/final.gds
 	$(PYTHON) scripts/pin_map.py $(TOP)/final.def --out doc/pin_map.rst --check
+
+# The top's hand-off views against the routed top: the abstract's pins
+# against the DEF and the pin map, and the Liberty views' port arcs against
+# timing of the top with every tile's own netlist and wires, in one timer
+# session a corner. A session takes 10 to 17 minutes and 6 GB at three
+# threads.
+HANDOFF_VIEWS         := build/handoff_views
+HANDOFF_CORNERS       := ss ff tt
+HANDOFF_VIEWS_JOBS    := 3
+HANDOFF_VIEWS_THREADS := 3
+
+.PHONY: handoff-views-check handoff-views-sessions
+
+handoff-views-check: top-views
+	$(MAKE) --no-print-directory -j $(HANDOFF_VIEWS_JOBS) handoff-views-sessions
+	$(PYTHON) scripts/handoff_views_check.py --lef $(TOP)/views/rtu_top.lef --def $(TOP)/final.def \
+	  --pin-map doc/pin_map.rst --views $(TOP)/views/rtu_top --flat $(HANDOFF_VIEWS) \
+	  --corners $(HANDOFF_CORNERS) --out $(HANDOFF_VIEWS)/handoff_views.tsv
+
+handoff-views-sessions: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(corner).rpt)
+
+# A session that fails leaves its status and log and no report, so the
+# checker stops on it and the next run repeats it.
+$(HANDOFF_VIEWS)/%.rpt: $(TILE)/final.gds $(TOP)/final.gds scripts/handoff_views.tcl flow/lib.tcl constraints/rtu_top.sdc
+	@mkdir -p $(@D)
+	rm -f $(HANDOFF_VIEWS)/$*.*
+	VIEWS_CORNER=$* VIEWS_OUT=$(HANDOFF_VIEWS)/$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(STA) -threads $(HANDOFF_VIEWS_THREADS) -no_splash -exit scripts/handoff_views.tcl > $(HANDOFF_VIEWS)/$*.log 2>&1; \
+	  echo $$? > $(HANDOFF_VIEWS)/$*.status
 
 # Fanout of the broadcast registers, stage balance and SLVT share of the
 # routed levels
