@@ -1,5 +1,5 @@
 ===========================================================
-R26 to R29: hold cells traced to their causes and cut
+R26 to R30: hold cells traced to their causes and cut
 ===========================================================
 
 Release 1.0 (R25) routed about 35,000 hold cells into the top, 40% of its own cell area,
@@ -121,3 +121,52 @@ as sign-off does): from the same tree, hold cells at global route fell from 1,51
 and in the routed tile from 1,818 to 1,180, with sign-off's reading of hold at FF
 +11.6 ps in func and +15.2 ps in shift (OpenSTA on the extracted wires,
 ``scripts/stage_hold.tcl``).
+
+R30: both levels routed with every fix, judged by partial sign-off runs
+=======================================================================
+
+Commit 1df097a's flow, with the tile's routed setup margin of 5bbba9b added in a second
+trial of the tile's route stage. The top was placed and routed with release 1.0's tile
+views, so its figures judge the top's own changes; the release run (R31) rebuilds both
+levels in order. Sign-off's slack, electrical and clocks checks (``signoff run --only``)
+ran on the trial layouts.
+
+=======================================  ==================  ==================
+figure                                   R25 (release 1.0)   R30
+=======================================  ==================  ==================
+top: hold cells after the tree           10,431              6,486
+top: hold cells after global route       19,224              9,642
+top: hold cells after the route stage    27,847              9,646
+top: hold cells routed (after the ECO)   34,999              13,097
+top: their area, share of cell area      2,945 um2, 40.2%    1,144 um2, 20.7%
+top: cell area (hold_cells.py)           7,321 um2           5,537 um2
+top: ECO's first report, setup / hold    \-21.0 / -11.7 ps   \-10.7 / -1.2 ps
+                                         (5 / 178 ends)      (3 / 1 ends)
+top: ECO's tap-to-tap estimate, SS / FF  (R25 flat 15.4 /    9.3 / 8.5 ps
+                                         13.9)
+top: sign-off setup / hold               +15.1 / +10.0 ps    +17.1 / +9.4 ps
+top: port registers' window (clocks)     passes              passes
+tile: hold cells routed                  3,220               1,180 (no margin),
+                                                             1,184 (35 ps)
+tile: sign-off setup / hold              +30.6 / +10.4 ps    +1.8 / +8.5 ps (no
+                                                             margin); setup
+                                                             +14.3 ps (35 ps)
+tile: cell area, power at TT             4,315 um2, 18.08    4,096 um2, 16.97 mW
+                                         mW                  (no margin)
+=======================================  ==================  ==================
+
+The R25 column's stage counts are from this session's rebuild of release 1.0, whose
+routed figures equal R25's. The tile's setup with the 35 ps margin is OpenSTA's reading
+on the final SPEF at SS in func mode, which gave +1.8 ps on the first trial as sign-off
+did. In the routed top, 7,488 hold cells lie behind the ray and fill input buffers
+(about two for each of 3,800 ray input bits), 4,351 behind the inverters that turn the
+scan flops' QN into Q on register-to-register paths, 528 on scan links or other paths
+straight from a flop, and 40 on inputs without a buffer. The ECO added 3,451 of them,
+2,401 after the tap balancing and the extraction as sign-off extracts, 1,050 after the
+second route.
+
+Not changed: the column's insertion delay, which sets most of an input's hold need. The
+tree stage's report puts the top's registers at a mean of 496 ps at SS and 310 ps at FF
+in R30, against 465 and 292 ps in the rebuild of release 1.0, within the spread that the
+tree builder gives from run to run. Cutting the insertion delay is a change of the clock
+structure and was not tried.

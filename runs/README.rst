@@ -41,7 +41,30 @@ R21    rtu_top    slack, clocks    \-476      \-1,193    \-92   none      \-    
 R23    rtu_top    sign-off         +21        0          +8     none      0      7,493      60,000   91a2b70, `R23`_
 R24    rtu_top    slack, slew      +2         0          +10    none      \-     7,489      59,726   2749f3a, `R24`_
 R25    both       sign-off         +15        0          +10    none      0      7,557      60,424   159fa14, `R25`_
+R26    rtu_top    routed (timing)  \-         \-         +15    \-        \-     \-         \-       (1df097a), `R26`_
+R27    both       global route     0          0          0      none      \-     \-         \-       (1df097a), `R26`_
+R28    both       clock tree       0          0          0      \-        \-     \-         \-       (1df097a), `R26`_
+R29    both       route (top),     \-19       \-1,182    0      none      0      \-         39,399   (1df097a), `R26`_
+                  ECO
+R30    both       slack, clocks    +17 / +2   0          +9     none      0      5,537      38,273   1df097a, 5bbba9b,
+                                                                                  (top)      (top)    `R26`_
 =====  =========  ===============  =========  =========  =====  ========  =====  =========  =======  =========================
+
+Hold cells by run, counted by ``scripts/hold_cells.py`` in the routed DEF (R27 and R28
+at the stage named; the bounds are release 1.1's goals, 17,000 at the top and 1,600 in a
+tile):
+
+=====  ===============  ===============  =============================================
+run    top              tile             note
+=====  ===============  ===============  =============================================
+R25    34,999           3,220            release 1.0; LVT BUFx2 and BUFx4
+R27    11,781 (global   1,567 (global    HB3xp67 alone, chains by leaf; outputs padded
+       route)           route)           by the sign error of R29
+R28    \-               453 (tree)       chains by leaf, HB1 to HB4 (R27: 1,426)
+R29    14,146           1,589            output correction with the wrong sign
+R30    13,097           1,180 / 1,184    every fix; tile without and with the 35 ps
+                                         setup margin
+=====  ===============  ===============  =============================================
 
 Function runs, by the sign-off command on the RTL (F01 to F04) and by the project's own
 checks (F05):
@@ -80,6 +103,7 @@ F06    bench, coverage, mutants (tile);     tile bench catches survivor 92 (cont
 .. _R23: R23_top_eco.rst
 .. _R24: R24_top_tap_balance.rst
 .. _R25: R25_release_1_0.rst
+.. _R26: R26_hold_causes.rst
 .. _F02: F02_mutants.rst
 .. _F04: F04_mutants.rst
 .. _F06: F06_mutant_survivors.rst
