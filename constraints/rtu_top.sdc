@@ -79,8 +79,8 @@ proc flow_output_hold_offset {outside} {
     if {$constraint_mode ne "" || $at < 0} {
         return 0
     }
-    set scenes [lmap scene [sta::scenes] { $scene name }]
-    if {[llength $scenes] < 2 || "ff" ni $scenes} {
+    # OpenSTA's own sessions (views check, flat timing) have no scene objects and one corner.
+    if {[catch {lmap scene [sta::scenes] { $scene name }} scenes] || [llength $scenes] < 2 || "ff" ni $scenes} {
         return 0
     }
     set pin [lindex $outside [expr {$at + 1}]]
