@@ -8,13 +8,15 @@ place it in the shader core. The interface description (*Archerfish-RTU interfac
 defines what the ports and registers do, and the specification (*Archerfish-RTU
 specification*) explains how the unit is built.
 
-Both levels passed the sign-off command's whole run on the layouts of run R23 (commit
-91a2b70), and again in ``make signoff`` of release 1.0 (run R25, commit 159fa14), whose
-layout the hand-off views come from. Measured figures below name their run, and each is
-given once; those that name R23 were not measured again on R25's layout except where
-R25 is named, and the record of R25 and its excerpts in ``runs/reports/`` give R25's
-own sign-off figures (port registers within 30.4 ps of their mean, drop 0.59% and 1.08%,
-331 mW at TT).
+These notes are those of release 1.1 (commit 7ff46d6). Its run R31 was ``make signoff``
+from a clean clone, which builds both levels from their sources to GDS, runs the sign-off
+command's whole run on each and then the project's checks, followed by ``make handoff``,
+which writes the hand-off views from the same layout. Both levels got SIGNOFF PASS in
+R31, the tile with 27 checks passed and the top with 29, none failed and the rest not
+applicable, and ``make signoff`` ended with "every sign-off run and project check
+passed". Every measured figure below comes from R31's own reports and outputs, and each
+is given once. ``scripts/integration_figures.py`` prints them all, with the file that
+each comes from, from a run's build folder.
 
 Hand-off
 ========
@@ -26,27 +28,45 @@ top-views``) from the routed layouts. The top's GDS already holds the tile's lay
 the tile's folder is needed only to time or check the column flat, with each tile's own
 netlist and wires.
 
+The netlists hold cells of all three threshold flavours of the kit. Hold repair adds the
+RVT delay cell HB3xp67 besides LVT buffers, and in R31 every RVT cell is an HB3xp67:
+
+=========  ======  ======  =====================
+level      LVT     SLVT    RVT (all HB3xp67)
+=========  ======  ======  =====================
+top        21,339  1,016   15,980
+tile       18,913  9,938   1,121
+=========  ======  ======  =====================
+
+Timing the macro, checking it or merging its GDS therefore needs the kit's RVT Liberty,
+LEF and GDS besides the LVT and SLVT ones.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42
 
    * - file
      - how it is made
-     - what checked it in R23
+     - what checked it in R31
    * - ``LEVEL.gds``
      - Written by the final stage from the routed database (at the top, the database
        after the post-route ECO), with the kit's cell layouts. The top's GDS holds the
        tile's own GDS whole, and the SRAM as an empty cell, since the platform has an
        abstract of it and no layout.
-     - Sign-off's ``drc`` (the GDS is the database's, and the kit's DRC deck finds
-       nothing in it) and ``lvs`` (extracted from the GDS, every pin and port is on the
-       net that the database gives it), at both levels.
+     - Sign-off's ``drc`` and ``lvs`` at both levels. ``drc`` finds every wire, via, pin
+       and cell of the database in the GDS, and runs the kit's DRC deck on a sample of
+       windows (36 of the tile's 72 and 260 of the top's 1,300) without judging the
+       markers of rules that stock blocks also break. The kit has no LVS deck, so
+       ``lvs`` traces the GDS's metal and vias to the cells' pins, finds every pin and
+       port on the net that the database gives it and extracts no device. At the top
+       both take the SRAM as its LEF pins and the tiles as traced to their pins.
    * - ``LEVEL.lef``
      - Abstract written in the views stage's SS session. Every layer that the layout
        occupies is obstructed over the whole outline, except the tile's M6, which holds
        its supply pins and is left open for the top's wires.
      - The tile's abstract by ``macros`` at the top (its LEF, Liberty and model agree on
-       pins). No check has read the top's abstract.
+       pins). The top's abstract is read by ``make handoff-views-check`` (run on R31's
+       layout from commit ba8e65f) against the routed DEF and the pin map.
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - Timing model of one corner, each written in a session of its own on the extracted
        wires of the final stage, with clocks propagated from a source latency of 0 and
@@ -56,12 +76,17 @@ netlist and wires.
      - The tile's views by ``macros`` and ``corners`` at the top, which is timed through
        them. Sign-off does not compare a view with its layout: the project's flat timing
        (``make flat-timing``) times the column with the tiles' own netlists and wires
-       instead, and met setup and hold in func and shift at SS and FF. No check has read
-       the top's views.
+       instead, and met setup and hold in func and shift at SS and FF (in R31 by at
+       least 14.3 ps of setup and 11.2 ps of hold). The top's views are read by ``make
+       handoff-views-check`` (run on R31's layout from commit ba8e65f) against flat timing
+       of the routed top at SS, FF and TT.
    * - ``LEVEL.v``
      - Final netlist, without tap, filler and decap cells. The top's netlist holds the
        tiles and the SRAM as instances.
-     - ``equiv`` (proved equal to the synthesized netlist), ``rtl`` (matches the RTL),
+     - ``equiv`` (proved equal to the synthesized netlist with ``scan_en`` and
+       ``test_mode`` at 0, the scan outputs not compared), ``rtl`` (matches the RTL,
+       where 617 of the tile's 9,194 compare points and 3 of the top's 28,598 rest on
+       random simulation),
        ``gatesim`` (the testbench passes on it) and ``structure``, at both levels.
    * - ``LEVEL.spef``
      - The final stage's extraction by OpenROAD in a session of its own, with the kit's
@@ -71,16 +96,30 @@ netlist and wires.
        extracts the layout itself and does not read it.
    * - ``LEVEL.sdc``
      - The constraints as the final stage read them, written out. That is the layout
-       flow's mode: functional clocks, ``test_mode`` held at 0 and ``scan_en`` free.
+       flow's mode: functional clocks, ``test_mode`` held at 0 and ``scan_en`` free, with
+       the two flow-only settings described below.
      - The source constraints (``constraints/LEVEL.sdc``) in sign-off's two modes,
        ``func`` and ``shift``, by ``sdc``, ``constrained`` and ``exceptions``.
 
-The top's sign-off run also passed ``levels``, which requires the tile's own whole run
-to have passed on the same GDS and RTL. The reports are not copied into the hand-off
-folder. ``make signoff`` leaves each level's sign-off report in
-``build/signoff/LEVEL/report.json``, and ``make flat-timing`` leaves the flat timing
-report in ``build/flat/flat_timing.rpt``. The run record of R23 (*R23: fill registers by
-their pins, and an ECO on the sign-off wires*) keeps excerpts of both levels' reports.
+The hand-off view check compares every pin of the top's abstract with the routed DEF
+and the pin map, and every setup, hold and clock-to-output value of the three timing
+views with timing of the routed top and its tiles' own netlists and wires. It does not
+compare pin capacitances, limits, transition tables or the abstract's obstructions. Its
+result on R31's layout: the abstract matches the routed DEF and the pin map (3,987 signal and 2 supply pins), and
+of 15,820 values a corner all but 192 lie within their margins. The 192 are the setup
+values at the 32 scan inputs that enter the tiles' chains, at every corner: the views
+ask 3.7 ps (FF) to 9.6 ps (SS) less setup than flat timing finds, where the check allows
+2 ps on that side, so the check fails. The top's views are written with the tile's own
+timing view in place of its netlist, and that view reads the tile's scan input path
+faster than OpenSTA reads the tile's netlist; this was not traced further. The failing
+check stays among the project checks of ``make signoff`` as a listed miss. The abstract, netlists and SPEF that it read are the hand-off's; the SDC and GDS of the hand-off folder are read by no check of the project (sign-off reads ``final.gds`` itself). The source constraints of 7ff46d6 stop an OpenSTA session in the layout flow's mode
+(``SIGNOFF_MODE`` unset) once the tree is built; sign-off's modes read them as intended,
+and commit ef2bd80 mends the flow's mode for OpenSTA.
+
+The top's sign-off run also passed ``levels``, which requires the tile's own whole run to
+have passed on the same GDS and RTL. The reports are not copied into the hand-off folder.
+``make signoff`` leaves each level's sign-off report in ``build/signoff/LEVEL/report.json``,
+and ``make flat-timing`` leaves the flat timing report in ``build/flat/flat_timing.rpt``.
 
 Three limits of the hand-off should be known before it is used:
 
@@ -89,23 +128,29 @@ Three limits of the hand-off should be known before it is used:
   merged into the GDS, and the macro checked again, before tape-out.
 * The SPEF and the views rest on OpenROAD's extraction with the kit's rules and the cut
   resistances, the one that the post-route ECO uses. Sign-off extracts the layout again
-  in its own run and leaves its parasitics in ``build/signoff/rtu_top/parasitics/``; no
-  check has compared the two files. The layout tool's own extraction,
-  which the final stage used before, read R17's long repeater chains about 53 ps faster
-  and R23's clock trunks up to 12 ps faster (*Tools*, section Steps).
-* The written SDC is the layout flow's mode, with one flow-only exception (``scan_en``
-  untimed for setup). The two signed-off modes come from ``constraints/rtu_top.sdc`` with
+  in its own run and leaves its parasitics in ``build/signoff/rtu_top/parasitics/``. No
+  check has compared the two files.
+* The written SDC is the layout flow's mode, and it holds two settings that exist only
+  in the flow. The top's leaves ``scan_en`` untimed for setup. Both levels raise the
+  minimum output delays by the reference register's early-to-late clock spread at FF,
+  because the flow's timer checks output hold against that register's late arrival and
+  sign-off's against its early one. In R31's written SDC the raised minimum is 37.96 ps
+  on the top's 545 ``clk`` outputs, 25.17 ps on its 34 ``cfg_clk`` outputs and 14.01 ps
+  on the tile's 34 outputs. Sign-off's modes keep a minimum of 0 on every output (as
+  read in R31's sign-off timing of both levels), and so do the sessions that write the
+  timing views. The two signed-off modes come from ``constraints/LEVEL.sdc`` with
   ``SIGNOFF_MODE`` set to ``func`` or ``shift``.
 
 Placement in the core
 =====================
 
-The macro is 125.172 by 991.44 um (124,101 um2), a tall rectangle of about 1:8 with north
-up. The pin map, the bump sites and the drop are given for the macro at R0. A quarter
+The macro is 125.172 by 991.440 um (124,100.5 um2), a tall rectangle of about 1:8 with
+north up. The pin map, the bump sites and the drop are given for the macro at R0. A quarter
 turn is not allowed, because the SRAM's bit cells must keep the kit's directions
 (*Archerfish-RTU specification*, section Floorplan). The top routes signals on M2 to M7
-and its supply grid on M1 to M9, and the abstract obstructs all of them, so the core
-routes nothing over the macro and reaches every pin at the edge.
+and its supply grid on M1, M2 and M5 to M9, and R31's abstract obstructs M1 to M9 over
+the whole outline, so the core routes nothing over the macro and reaches every pin at
+the edge.
 
 The signal pins are on M4 on the west and east edges and on M5 on the north edge. The
 south edge has none. The ray-node pins are on the west edge, each lane's pins beside its
@@ -113,13 +158,13 @@ own tile, so the traversal scheduler sits to the west. The results leave on the 
 edge, lane by lane, toward the stack unit. The matrix fill pins are on the west edge at
 the north end. The register port, ``cfg_clk``, ``cfg_rst_n``, ``scan_en`` and
 ``test_mode`` are on the north edge. ``clk`` and ``rst_n`` enter at the middle of the west
-edge, beside ``ray_valid`` and ``ray_instance``. The scan pins sit beside their chains
-(see Scan chains).
+edge, in the middle band with ``ray_valid`` and ``ray_instance``. The scan pins sit beside
+their chains (see Scan chains).
 
 The pin map at the end of these notes gives every signal pin with its edge, layer and
 position, in order along each edge. ``make pin-map`` writes it from the routed top's DEF,
-and ``make pin-map-check`` fails when the committed map no longer matches the DEF. The
-map included here is that of run R23.
+and ``make pin-map-check`` fails when the committed map no longer matches the DEF. In
+R31 the check found the map equal to the routed top's DEF, all 3,987 signal pins.
 
 Clocks and budgets
 ==================
@@ -141,27 +186,28 @@ constraints carry 30 ps of setup and 8 ps of hold uncertainty, 5% on-chip variat
 cells and nets and 10% on the SRAM.
 
 The macro builds its own clock trees from the ``clk`` and ``cfg_clk`` pins, and its timing
-views contain them. The core's tree should therefore reach ``clk`` early by the macro's
-insertion delay, so that the macro's registers are clocked with the core's. The
-insertion delay is the mean clock arrival at the top's own registers, measured from the
-``clk`` pin by the sign-off run of R23. The port registers, the 3,843 registers on port
-paths, must lie within 5% of the period (45.45 ps) of that mean at every corner:
+views contain them. The core's trees should therefore reach ``clk`` and ``cfg_clk`` early
+by the macro's insertion delays, so that the macro's registers are clocked with the
+core's. The insertion delay is the mean clock arrival at the top's own registers,
+measured from the clock pin by the top's sign-off run in R31. The port registers, the
+registers on port paths (3,843 on ``clk`` and 41 on ``cfg_clk``), must lie within 5% of
+the period of that mean at every corner, which is 45.45 ps for ``clk`` and 250 ps for
+``cfg_clk``:
 
-======  ===================  ==================================
-corner  insertion delay      farthest port register from it
-======  ===================  ==================================
-SS      555.8 ps             41.0 ps
-TT      417.0 ps             31.2 ps
-FF      336.8 ps             25.2 ps
-======  ===================  ==================================
+======  ===============  ================  ===============  ================
+corner  ``clk`` delay    farthest from it  ``cfg_clk``      farthest from it
+======  ===============  ================  ===============  ================
+SS      478.3 ps         33.1 ps           314.6 ps         4.1 ps
+TT      365.5 ps         29.4 ps           250.6 ps         3.2 ps
+FF      300.0 ps         27.1 ps           212.0 ps         2.7 ps
+======  ===============  ================  ===============  ================
 
-The run's excerpt keeps these lines for ``clk`` only, so the insertion delay of
-``cfg_clk`` is not recorded. The tiles' registers are excluded from the mean, and the top
-clocks each tile's pin early by the tile's own insertion delay. The specification holds
-the tiles' clock pins to 20 ps of each other at SS and FF. The post-route ECO puts delay
-buffers ahead of the early tiles' clock pins to meet it, and flat timing of release 1.0
-(run R25) measured 15.4 ps at SS and 13.9 ps at FF (R23, without the buffers: 30.5 and
-28.4 ps).
+The tiles' registers are excluded from the mean, and the top clocks each tile's pin early
+by the tile's own insertion delay. The specification holds the tiles' clock pins to
+20 ps of each other at SS and FF. The post-route ECO puts delay buffers ahead of the
+early tiles' clock pins to meet it. In R31 its estimate on the sign-off wires was
+12.61 ps at SS and 12.13 ps at FF (``build/rtu_top/final_taps.tsv``), and flat timing
+measured 12.6 ps at SS and 12.1 ps at FF.
 
 Port budgets
 ------------
@@ -198,10 +244,18 @@ budgets).
 
 Every input is driven in the constraints by a BUFx2 (``BUFx2_ASAP7_75t_L``), the clock
 pins included, and every output drives 5 fF. The core's drivers should be no weaker and
-its loads no larger. Hold is met with a minimum external delay of 0 on every clocked port:
-an input may change at the reference clock edge and not before it, and an output changes
-no earlier than that edge, so any hold time that a receiving register needs must come from
-the wire and logic outside.
+its loads no larger. Sign-off meets hold with a minimum external delay of 0 on every
+clocked port: an input may change at the reference clock edge and not before it, and an
+output changes no earlier than that edge, so any hold time that a receiving register
+needs must come from the wire and logic outside.
+
+Hold at an input port is set mostly by the clock's insertion delay, so the top pads its
+input paths for it. Release 1.1 cuts the hold cells that this takes at their causes
+(*Archerfish-RTU specification*, section Timing budgets). R31 routed 12,848 hold cells
+into the top and 1,184 into each tile, against bounds of 17,000 and 1,600, where release
+1.0 (R25) routed about 35,000 into the top. The counts are those of ``make
+routed-hold-cells`` (``build/LEVEL/hold_cells.rpt``), which counts the cells that hold
+repair names, 12,769 and 1,054 of them HB3xp67.
 
 Power
 =====
@@ -213,37 +267,41 @@ rails on M1 and M2, straps on M5 and M6 over the strips and bands, narrow M7 str
 own grid out on M6, and the SRAM its supply pins on M4.
 
 Each rail is fed at bumps on a 50 um square pitch, the two rails offset by 25 um in both
-directions, with a 20 um pad on M9. Under each column of bumps lie eight 2 um M9 straps of
-that column's rail. The first VDD bump stands at (12.5, 12.5) um and the first VSS bump
-at (37.5, 37.5) um from the die's south-west corner. In R23 that gives 60 VDD bumps in
-three columns and 40 VSS bumps in two, 20 rows each. The drop below holds only if the
-chip's bumps of each rail stand on these sites, so the macro must be placed on the core's
-bump grid with these offsets. A different bump plan needs the drop analysed again with
+directions, with a 20 um pad on M9. Under each column of bumps lie 2 um M9 straps of that
+column's rail at a 3 um pitch, eight under the west VDD column and seven under each other
+column in R31, and each pad's feed points lie on six of them. The first VDD bump stands
+at (12.5, 12.5) um and the first VSS bump at (37.5, 37.5) um from the die's south-west
+corner. In R31 that gives 60 VDD bumps in three columns and 40 VSS bumps in two, 20 rows
+each. The drop below holds only if the chip's bumps of each rail stand on these sites,
+so the macro must be placed on the core's bump grid with these offsets. A different bump plan needs the drop analysed again with
 its own feed points, which the sign-off configuration takes from the layout's bump list.
 
 The specification allows a static drop of 2% per rail, shared as 0.5% in the tile and
 1.5% in the top, since the two add. The chip's own drop, from the package to the bumps,
 comes on top of both.
 
-==============  ======================  ============================================
-rail            drop in the top (R23)   worst point
-==============  ======================  ============================================
-VDD             0.51% (3.58 mV)         an ingress gate of lane 13 in the west strip
-VSS             1.02% (7.13 mV)         a clock buffer in the west strip
-==============  ======================  ============================================
+=====  ===============  ==============================================  ================
+rail   drop in the top  worst point in the top                          drop in the tile
+=====  ===============  ==============================================  ================
+VDD    0.51% (3.59 mV)  clock buffer ``clkbuf_9_4__f_clk`` in the west  0.32% (2.23 mV)
+                        strip at (4.266, 803.79) um
+VSS    0.80% (5.63 mV)  clock buffer ``clkbuf_leaf_3__08409_`` at the   0.32% (2.27 mV)
+                        west strip's south end, (2.484, 14.04) um
+=====  ===============  ==============================================  ================
 
-VSS, with two columns of bumps against three, drops about twice as far. The tile passes
-its own 0.5% limit in its sign-off run of R23, but the excerpt of that run keeps no
-figure.
+The figures are those of the two sign-off runs of R31. VSS, with two columns of bumps
+against three, drops further.
 
-The drop is taken at the power of sign-off's workload run, an estimate of 330.41 mW in
-R23. The run plays the testbench's workload (full groups every cycle and one fill
+The drop is taken at the power of sign-off's workload run, an estimate of 303.4 mW in
+R31. The run plays the testbench's workload (full groups every cycle and one fill
 cycle in 64) on the final netlist with its extracted wires, at the 909 ps period, in
 functional mode. The configuration's power section names no corner, so the sign-off
 command takes its default, the typical one, which on ASAP7 is TT (0.7 V), and the drop
 is given against that supply. Each tile counts at its own run's figure for lane 0 in the
-same workload (18.075 mW in R23). The SRAM is taken at 5 mW from its abstract and
-typical-only model, which makes the figure an estimate, and glitches are not counted.
+same workload (17.000 mW). The SRAM is known only by its abstract and typical-only
+model, so the sign-off configuration gives it 5 mW (``macro_mw`` in
+``signoff/rtu_top.limits.toml``), which makes the figure an estimate. The activity comes
+from a run without cell delays, so glitches are not counted.
 
 Resets and test mode
 ====================
@@ -261,22 +319,26 @@ To start the unit:
 #. ``rst_n`` sampled low at core edge ``k`` has cleared the core after edge ``k + 4``, and
    ``cfg_rst_n`` sampled low at configuration edge ``k`` has cleared the register port
    after configuration edge ``k + 2``. From an unknown state one sampled edge of each is
-   enough: the project's four-state check of the RTL holds each reset for one edge and
-   finds every output known after core edge 5 (``res_valid``), core edge 7 (the result
-   data) and configuration edge 3 (``reg_ack`` and ``reg_rdata``).
+   enough: the project's four-state check holds each reset for one edge and requires
+   every output to be known after core edge 5 (``res_valid``), core edge 7 (the result
+   data) and configuration edge 3 (``reg_ack`` and ``reg_rdata``), the limits set in its
+   testbench. In R31 it passed on the RTL and on the routed top, with both reset
+   lengths (``build/checks/four_state*/simulation_*.log``).
 #. Release the resets in either order. After ``rst_n`` is sampled high at core edge ``k``,
    a group or fill is accepted from edge ``k + 4``. After ``cfg_rst_n`` is sampled high at
    configuration edge ``k``, a request is served from edge ``k + 2``. A request raised
    while the core is still in reset waits for it.
 
-The testbench, whose every run passed in sign-off, holds both resets for 12 core cycles,
-releases ``cfg_rst_n`` at a falling edge of ``cfg_clk`` and ``rst_n`` two core cycles
-later, and waits 8 core and 3 configuration cycles before the first access.
+The testbench, whose every run passed in R31's sign-off, holds both resets for 12 core
+cycles, releases ``cfg_rst_n`` at a falling edge of ``cfg_clk`` and ``rst_n`` two core
+cycles later, and waits 8 core and 3 configuration cycles before the first access. These
+are settings of the testbench, not measured figures.
 
 To test the unit through its scan chains:
 
 #. With both resets released, stop traffic and let the core run idle until the last
-   group has returned, 12 core cycles after it was accepted.
+   group has returned, 12 core cycles after it was accepted (the latency in R31's
+   sign-off run of the top).
 #. With the clocks stopped or at the shift period, set ``test_mode`` to 1 and then
    ``scan_en`` to 1. Both get no time outside the macro, so they change only between
    test phases.
@@ -299,9 +361,12 @@ Scan chains
 Every register is a scan register except the first stages of the four synchronizers
 (the two reset synchronizers and the register port's request and acknowledge
 synchronizers), which stay off the chains. No chain mixes clocks, so the chains need no
-lockup latches. There are 34 chains (``2*LANES+2``). The lengths below are counted from
-the chain lists of the routed top and tile of run R23, and they add up to the scan
-registers in the routed netlists.
+lockup latches. There are 34 chains (``2*LANES+2``). Once the clock tree is built, the
+flow orders each chain again by clock leaf, keeping its registers, its first link, its
+last register and any link routed as a repeater chain. The order of the routed netlist is written as the chain map
+``build/LEVEL/scan_chains_cts.tsv``, which is not in the hand-off folder. The lengths
+below are counted from the chain maps of the routed top and tile of R31, and they add up
+to the scan registers in the routed netlists (7,730 in the top and 3,054 in each tile).
 
 ========  =========  =====================================  ==========  ================  ===================
 chain     clock      contents                               registers   ``scan_in``       ``scan_out``
@@ -328,7 +393,8 @@ chain, the register at position ``p`` (counted from 1 at ``scan_in``) loads the 
 bit inverted when ``p`` is even, and a value that it captures passes ``L - p + 1``
 inversions on its way out of a chain of ``L`` registers, where a tile's chain counts as
 its own registers. The project's scan flush of the routed netlists shifts a marker and a
-pattern through every chain, expects this polarity, and passed on all 34 chains in R23.
+pattern through every chain and expects this polarity. In R31 it passed on all 34
+chains of the top and both of the tile, with the lengths of the chain maps.
 That flush is the only scan test simulated so far. No test patterns have been generated
 and no fault coverage measured.
 
@@ -369,9 +435,8 @@ typical-only model:
 
 These items are open:
 
-* the insertion delay of ``cfg_clk`` and the tile's drop figure, which the recorded
-  excerpts of R23 do not keep;
-* the top's abstract and timing views, and the hand-off's SPEF, which no check has read;
+* the result of the hand-off view check on R31's layout (see Hand-off);
+* a comparison of the hand-off's SPEF with sign-off's own extraction;
 * scan capture at the functional period, and test patterns.
 
 Pin map

@@ -46,8 +46,10 @@ R27    both       global route     0          0          0      none      \-    
 R28    both       clock tree       0          0          0      \-        \-     \-         \-       (1df097a), `R26`_
 R29    both       route (top),     \-19       \-1,182    0      none      0      \-         39,399   (1df097a), `R26`_
                   ECO
-R30    both       slack, clocks    +17 / +2   0          +9     none      0      5,537      38,273   1df097a, 5bbba9b,
+R30    both       slack, clocks    +17 / +2   0          +9     none      0      5,772      38,273   1df097a, 5bbba9b,
                                                                                   (top)      (top)    `R26`_
+R31    both       sign-off         +25 / +14  0          +11    none      0      5,780      38,335   7ff46d6, `R31`_
+                                                                                 (top)      (top)
 =====  =========  ===============  =========  =========  =====  ========  =====  =========  =======  =========================
 
 Hold cells by run, counted by ``scripts/hold_cells.py`` in the routed DEF (R27 and R28
@@ -64,6 +66,8 @@ R28    \-               453 (tree)       chains by leaf, HB1 to HB4 (R27: 1,426)
 R29    14,146           1,589            output correction with the wrong sign
 R30    13,097           1,180 / 1,184    every fix; tile without and with the 35 ps
                                          setup margin
+R31    12,848           1,184            release 1.1, ``make signoff``; 12,769 and
+                                         1,054 of them HB3xp67
 =====  ===============  ===============  =============================================
 
 Function runs, by the sign-off command on the RTL (F01 to F04) and by the project's own
@@ -104,6 +108,7 @@ F06    bench, coverage, mutants (tile);     tile bench catches survivor 92 (cont
 .. _R24: R24_top_tap_balance.rst
 .. _R25: R25_release_1_0.rst
 .. _R26: R26_hold_causes.rst
+.. _R31: R31_release_1_1.rst
 .. _F02: F02_mutants.rst
 .. _F04: F04_mutants.rst
 .. _F06: F06_mutant_survivors.rst
