@@ -12,6 +12,13 @@ if {![info exists routed_stage]} {
   set routed_stage route
 }
 read_stage $routed_stage
+
+# The routing stages' timing aim is kept in the database, and it reads late
+# data 6% faster than the tables do. The final reports and the views are
+# timed by the tables alone, as sign-off times them: the tile's routed
+# database of R31 gave views whose input setup values were up to 35 ps too
+# small (R32).
+set_signoff_aim -off
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
