@@ -13,7 +13,8 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version; $(LAYOUT) --version; $(EQUIVALENCE)
 SYNTH_COMMAND = $(SYNTH) tools/synth.tcl > $(1) 2>&1
 
 # layout: $(1) stage script, $(2) threads, $(3) log
-LAYOUT_COMMAND = $(LAYOUT) -threads $(2) -no_splash -exit -log $(3) $(1) > /dev/null
+# flow/lib.tcl sources the hooks that LAYOUT_HOOKS names.
+LAYOUT_COMMAND = LAYOUT_HOOKS=tools/layout.tcl $(LAYOUT) -threads $(2) -no_splash -exit -log $(3) $(1) > /dev/null
 
 # simulation: $(1) file list, $(2) top, $(3) seed
 SIMULATE_COMMAND = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
