@@ -35,7 +35,7 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-LAYOUT_SCRIPTS := flow/lib.tcl flow/scan.tcl flow/fanout.tcl flow/repeaters.tcl
+LAYOUT_SCRIPTS := flow/lib.tcl flow/scan.tcl flow/fanout.tcl flow/repeaters.tcl tools/layout.tcl
 
 .PHONY: bump-sources bump-sources-check all tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-fanout tile-balance tile-views tile-equivalence tile-image \
         top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-image ci ci-model ci-function ci-flow ci-early ci-floorplan-check

@@ -230,7 +230,7 @@ proc route_changes {snapshot fill_cells drc_report args} {
   if {[llength $touched]} {
     detailed_route -output_drc $drc_report -verbose 1
   }
-  set markers [finish_route]
+  set markers [mend_route_markers]
   puts "eco: $markers markers left"
   return $markers
 }

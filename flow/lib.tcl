@@ -1,5 +1,10 @@
 # Procedures used by the layout scripts of both levels
 
+# The layout tool's own steps, in its sessions
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 proc kit_path {path} {
   return $::env(PLATFORM_DIR)/$path
 }

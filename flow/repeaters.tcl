@@ -262,7 +262,7 @@ proc repeat_net {net cell spacing columns layers ndr} {
     set output [get_nets [[[$repeater findITerm Y] getNet] getName]]
     set_dont_touch [get_cells [$repeater getName]]
     set_dont_touch $output
-    set_net_routing -layers $layers $output
+    keep_nets_on_layers $layers $output
     if {$ndr ne ""} {
       assign_ndr -ndr $ndr -net [get_full_name $output]
     }

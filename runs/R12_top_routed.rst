@@ -8,7 +8,7 @@ quarter of an hour, most of it in the routing stages' repairs.
 
 Four faults stopped the earlier tries and are fixed in b696c35:
 
-* The clock tree builder stopped with CTS-0900 (no way to the root) while the strips'
+* The clock tree builder stopped with no way to the root while the strips'
   fences stood. The top's clock stage now removes them before the tree.
 * The tiles' abstract closed M1 to M6, so the only way north and south was the 6 um
   west strip, and global routing overflowed there (784 nets across an edge with 352
@@ -46,7 +46,8 @@ matrix broadcast, SRAM write data           0            met
 hold, ray and fill inputs (FF)              694          -62 ps
 ==========================================  ===========  ==========
 
-With coupling read by the tables alone (``set_signoff_aim -coupling 1``), the same
+With coupling read by the tables alone (the routing stages' timing aim, now in
+``tools/layout.tcl``), the same
 global route read -50 ps of setup and -116 ps of hold. The next run takes that setting
 at the top.
 

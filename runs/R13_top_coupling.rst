@@ -7,7 +7,7 @@ the same call and came out byte for byte as in R11), then ``signoff run
 signoff/rtu_top.toml -j 8 --record``.
 
 What changed from R12: the routing stages read coupling by the tables alone
-(``set_signoff_aim -coupling 1``), the flow times the scan pins at the core clock, the
+(their timing aim, now in ``tools/layout.tcl``), the flow times the scan pins at the core clock, the
 top keeps its port buffers, and the clock-crossing exceptions each carry a comment. The
 sign-off configuration allows the 30 unread reg_wdata bits.
 

@@ -7,6 +7,4 @@ set_wire_rc -clock -layer M5
 # The skew bound keeps the tree builder from trading skew for slack, since
 # the top balances the tiles against its own registers by the mean arrival.
 # Gates are not copied, so each of the nine clock gates keeps its group.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -max_skew 25 -max_slew 55 -no_gate_clones
+build_clock_tree BUFx12_ASAP7_75t_L {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} 25 55

@@ -22,10 +22,6 @@ set open_layers {M6}
 
 # placement
 set buffer_ports 1
-set opt_options {}
-# Coupling is read by the tables alone, as at the top and at sign-off: read
-# as crosstalk it had hold repair add some 600 cells at global route (R29).
-set aim_options {-coupling 1}
 set place_options {}
 set place_density 0.68
 set hold_margin 10

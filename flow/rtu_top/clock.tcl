@@ -15,7 +15,7 @@ set clock_net [$ram_clock getNet]
 $ram_clock disconnect
 
 # The strips' fences have served placement. With them in place the builder
-# finds no way from the lanes' clock gates to their registers (CTS-0900), so
+# finds no way from the lanes' clock gates to their registers, so
 # they are removed, and cells move only locally from here on.
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
@@ -26,9 +26,7 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -max_skew 20 -max_slew 55 -no_gate_clones
+build_clock_tree BUFx12_ASAP7_75t_L {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} 20 55
 
 # The SRAM takes its clock from the net that feeds the buffer of the
 # nearest tile's clock pin, through a strong buffer of its own, so it is

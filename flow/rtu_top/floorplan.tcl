@@ -217,7 +217,7 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # M7 is shared with the broadcast and other long nets, so its straps stay
 # narrow. The M8 straps above are close enough that an M7 strap carries
 # current only a few microns. On straps this narrow pdngen spreads the V6
-# cuts to four a crossing and warns (PDN-9520), which the drop allows.
+# cuts to four a crossing and warns, which the drop allows.
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.25
 

@@ -50,9 +50,6 @@ set broadcast_macro u_matrix_ram.u_ram
 set band_pins {u_sequencer.entry_valid* D u_sequencer.event_* D u_matrix_ram.u_ram addr_in* \
   u_matrix_ram.u_ram ce_in u_matrix_ram.u_ram we_in}
 set band_depth 8
-# Setup repair at placement moves no cells at the top, so that the cones
-# stay in the band where they were pulled.
-set place_repair_options {-skip_cell_moves}
 set upper_layers M6-M7
 # Every net that spans more than a tile and a half north to south gets a
 # chain of strong repeaters, two tiles apart, in the strip beside its far
@@ -73,17 +70,7 @@ set repeater_max_loads 40
 # then put whole stages on M5; on the broadcast alone, detailed routing did
 # not close. The rule is therefore left empty.
 set repeater_rule {}
-# Long parallel nets in the strips and over the tiles lose most of their time
-# to coupling, so setup repair may keep the tracks beside them free.
-set wide_late_nets 1
 set buffer_ports 1
-# Hold repair on the ray and fill inputs took the port buffers' places, and
-# sign-off wants a buffer at every port.
-set opt_options {-keep_port_buffers 1}
-# At the first routed top the routing stages, reading coupling as at the
-# tile, saw setup 600 ps and hold 200 ps worse than sign-off did, and their
-# repairs doubled the cells. The top reads coupling by the tables alone.
-set aim_options {-coupling 1}
 set place_options {-keep_resize_below_overflow 0}
 set place_density 0.60
 set hold_margin 10

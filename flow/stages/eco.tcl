@@ -14,13 +14,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-if {[llength $opt_options]} {
-  set_opt_config {*}$opt_options
-}
+keep_port_buffers
 
-# Sign-off reads the extracted wires by the tables alone, so the earlier
-# stages' aim is turned off here and repair sees the same slack.
-set_signoff_aim -off
+# Sign-off reads the extracted wires by the tables alone, so repair here
+# times them the same way and sees the same slack.
+time_by_tables
 
 # extracted wires, before the constraints, since the port budgets take the
 # clock's mean arrival when they are read
@@ -56,7 +54,7 @@ set fixed [hold_cells]
 # Setup repair goes ahead of the chains' slew buffers: with those in, it
 # stopped after its first step and left the fill data paths 68 ps short.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
+repair_timing_in_place -setup -setup_margin $eco_setup_margin
 
 # The last stage of some repeater chains breaks the slew limit at its loads,
 # or comes within the margin of it, and the chains are held from repair.
@@ -82,7 +80,7 @@ if {[llength $released]} {
 # No slew repair follows: after the hold cells it strung buffers into
 # register outputs beside them and cost the tile inputs 250 ps.
 with_hold_cells {
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+  repair_timing_in_place -hold -hold_margin $eco_hold_margin
 }
 release_cells $fixed
 adopt_into_regions
@@ -112,9 +110,9 @@ if {[info exists tap_delay_cells]} {
   # more on those wires, with the clock network and the chains held as
   # before.
   set fixed [hold_cells]
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
+  repair_timing_in_place -setup -setup_margin $eco_setup_margin
   with_hold_cells {
-    repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+    repair_timing_in_place -hold -hold_margin $eco_hold_margin
   }
   release_cells $fixed
   adopt_into_regions
@@ -133,7 +131,7 @@ if {[info exists tap_delay_cells]} {
 if {$markers > 0} {
   error "$markers routing markers left, see [build_path eco_drc.rpt]"
 }
-set faults [check_wiring]
+set faults [count_wiring_faults]
 if {$faults > 0} {
   error "$faults wiring faults"
 }

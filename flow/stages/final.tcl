@@ -13,12 +13,11 @@ if {![info exists routed_stage]} {
 }
 read_stage $routed_stage
 
-# The routing stages' timing aim is kept in the database, and it reads late
-# data 6% faster than the tables do. The final reports and the views are
-# timed by the tables alone, as sign-off times them: the tile's routed
-# database of R31 gave views whose input setup values were up to 35 ps too
-# small (R32).
-set_signoff_aim -off
+# The final reports and the views are timed by the tables alone, as
+# sign-off times them. With the routing stages' aim left on, the tile's
+# routed database of R31 gave views whose input setup values were up to
+# 35 ps too small (R32).
+time_by_tables
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -56,6 +55,5 @@ write_def [build_path final.def]
 
 set cell_gds [list [kit_path gds/asap7sc7p5t_28_L_220121a.gds] [kit_path gds/asap7sc7p5t_28_SL_220121a.gds] \
   [kit_path gds/asap7sc7p5t_28_R_220121a.gds]]
-write_gds -tech [kit_path KLayout/asap7.lyt] -cells [concat $cell_gds $block_gds] \
-  -allow_empty $gds_allow_empty {*}[expr {[llength $blocks] ? [list -blocks $blocks] : {}}] \
-  [build_path final.gds]
+write_layout_gds [build_path final.gds] [kit_path KLayout/asap7.lyt] [concat $cell_gds $block_gds] \
+  $gds_allow_empty $blocks

@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_timing_setup
-set_signoff_aim {*}$aim_options
+aim_timing_at_signoff
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment
@@ -21,9 +21,10 @@ foreach {layers adjustment} $route_adjustment {
 # report left for the picture.
 global_route -congestion_report_file [build_path congestion.rpt]
 
-if {[info exists wide_late_nets]} {
-  set_opt_config -wide_late_nets $wide_late_nets
-}
+# At the top, long parallel nets in the strips and over the tiles lose most
+# of their time to coupling, so setup repair may keep the tracks beside them
+# free.
+space_late_nets
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design

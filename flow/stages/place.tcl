@@ -13,13 +13,14 @@ read_constraints $::env(FLOW_SDC)
 set_timing_setup
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-if {[llength $opt_options]} {
-  set_opt_config {*}$opt_options
-}
+# The top's ports keep their buffers through repair, since sign-off wants a
+# buffer at every port: hold repair on the ray and fill inputs took their
+# places otherwise.
+keep_port_buffers
 
 # long nets kept to the upper layers, for the estimates and the routers
 if {[info exists upper_nets]} {
-  set_net_routing -layers $upper_layers [nets_at_pins $upper_nets]
+  keep_nets_on_layers $upper_layers [nets_at_pins $upper_nets]
 }
 
 # first placement, then the chains by location
@@ -79,14 +80,14 @@ repair_design
 adopt_into_regions
 report_regions
 detailed_placement
-if {![info exists place_repair_options]} {
-  set place_repair_options {}
-}
-repair_timing -setup {*}$place_repair_options
+
+# Repair at the top moves no cells here, so that the cones stay in the band
+# where they were pulled.
+repair_timing_at_placement -setup
 limit_slvt $slvt_limit
-repair_timing -setup -skip_vt_swap {*}$place_repair_options
+repair_timing_at_placement -setup -skip_vt_swap
 with_hold_cells {
-  repair_timing -hold -hold_margin $hold_margin {*}$place_repair_options
+  repair_timing_at_placement -hold -hold_margin $hold_margin
 }
 adopt_into_regions
 detailed_placement

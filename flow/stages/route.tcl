@@ -11,12 +11,12 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_timing_setup
-set_signoff_aim {*}$aim_options
+aim_timing_at_signoff
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-set_extraction_rules_file [kit_path rcx_patterns.rules]
+read_extraction_rules [kit_path rcx_patterns.rules]
 
 # Fillers go in before the route, so that their supply pins are joined and
 # the router sees the rows full.
@@ -26,14 +26,13 @@ global_connect
 global_route -congestion_report_file [build_path congestion_route.rpt]
 detailed_route -output_drc [build_path route_drc.rpt] -verbose 1
 with_hold_cells {
-  repair_routed_timing -setup_margin $route_setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file [kit_path rcx_patterns.rules]]
+  repair_on_extracted_wires $route_setup_margin $hold_margin [kit_path rcx_patterns.rules]
 }
-set markers [finish_route]
+set markers [mend_route_markers]
 puts "route: $markers markers left"
 
 # reports
-extract_parasitics -for_timing -ext_model_file [kit_path rcx_patterns.rules]
+extract_wires_for_timing [kit_path rcx_patterns.rules]
 report_placed_design [build_path route.rpt]
 write_stage route
 
@@ -41,7 +40,7 @@ write_stage route
 if {$markers > 0} {
   error "$markers routing markers left, see [build_path route_drc.rpt]"
 }
-set faults [check_wiring]
+set faults [count_wiring_faults]
 if {$faults > 0} {
   error "$faults wiring faults"
 }

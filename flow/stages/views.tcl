@@ -8,7 +8,7 @@ set corner $::env(FLOW_CORNER)
 
 read_kit [list $corner] $macro_lefs $macro_libs
 read_stage final
-set_signoff_aim -off
+time_by_tables
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
