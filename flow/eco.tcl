@@ -159,6 +159,51 @@ proc hold_cells {} {
   return $held
 }
 
+# Repeater chains on paths that miss setup, freed for setup repair: the
+# chains are held from repair, since repair strung small buffers into all
+# of them at once, but a chain whose wire came out slow (R32: one bit of the
+# matrix broadcast 30 ps behind the others) can take a buffer of its own.
+# Returns the cells and nets freed.
+proc release_failing_chains {} {
+  set block [ord::get_db_block]
+  set freed {}
+  foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+      set inst [$block findInst [get_full_name [[get_property $point pin] instance]]]
+      if {$inst eq "NULL" || ![string match *_repeater* [$inst getName]] || ![$inst isDoNotTouch]} {
+        continue
+      }
+      if {[dict exists $freed [$inst getName]]} {
+        continue
+      }
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net isDoNotTouch]} {
+          $net setDoNotTouch 0
+          lappend nets $net
+        }
+      }
+      $inst setDoNotTouch 0
+      $inst setPlacementStatus PLACED
+      dict set freed [$inst getName] [list $inst $nets]
+    }
+  }
+  puts "eco: [dict size $freed] repeaters on failing paths freed for setup repair"
+  return [dict values $freed]
+}
+
+proc hold_chains_again {freed} {
+  foreach entry $freed {
+    lassign $entry inst nets
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus FIRM
+    foreach net $nets {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
 proc release_cells {held} {
   foreach entry $held {
     lassign $entry inst touch

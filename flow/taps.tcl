@@ -257,66 +257,163 @@ proc cell_choices {candidates n} {
   return $choices
 }
 
-# The delay buffers sized again on the routed and extracted wires: each
-# tile's buffers take the cells among the candidates that leave the smallest
-# miss against the latest tap of the tiles that have none (of every tile if
-# all have some). A buffer whose detour from its pin the legalizer lengthened
-# is sized for the wire that it got. Returns the number of buffers changed;
-# they still need to be legalized and their nets routed again.
-proc trim_tile_taps {corners paths candidates} {
+# The delay buffers sized again on the routed and extracted wires, with
+# one more allowed at a tile that has none. Every tile's choices are timed
+# first (its buffers' cells, or for a bare tile none or one buffer of each
+# candidate), then one choice a tile is taken that leaves the smallest
+# tap-to-tap spread at the worse corner. Each tile aiming at the latest
+# bare tile's taps left R32's first routed top at 30 ps at SS, since a bare
+# tile early at SS and late at FF was never moved. Returns the buffers that
+# were added; changed and added buffers still need to be legalized and
+# their nets routed again.
+proc rebalance_tile_taps {corners paths candidates} {
   set block [ord::get_db_block]
-  set taps [tile_taps $corners $paths]
-  set bare {}
+
+  # taps of every choice
+  set choices {}
   foreach inst [tile_insts] {
-    if {![llength [tile_pads $inst]]} {
-      lappend bare [$inst getName]
-    }
-  }
-  if {![llength $bare]} {
-    set bare [dict keys $taps]
-  }
-  set targets {}
-  foreach corner $corners {
-    set latest -inf
-    foreach tile $bare {
-      set latest [expr {max($latest, [dict get $taps $tile $corner])}]
-    }
-    dict set targets $corner $latest
-  }
-  set changed 0
-  foreach inst [tile_insts] {
+    set name [$inst getName]
     set pads [tile_pads $inst]
-    if {![llength $pads]} {
-      continue
-    }
-    set current [lmap pad $pads {[[$block findInst $pad] getMaster] getName}]
-    foreach pad $pads {
-      [$block findInst $pad] setDoNotTouch 0
-    }
-    set best $current
-    set best_miss [tap_miss $inst $corners $paths $targets]
-    set was $best_miss
-    foreach choice [cell_choices $candidates [llength $pads]] {
-      foreach pad $pads cell $choice {
+    set options {}
+    if {[llength $pads]} {
+      set current [lmap pad $pads {[[$block findInst $pad] getMaster] getName}]
+      foreach pad $pads {
+        [$block findInst $pad] setDoNotTouch 0
+      }
+      foreach choice [cell_choices $candidates [llength $pads]] {
+        foreach pad $pads cell $choice {
+          replace_cell $pad $cell
+        }
+        lappend options [list $choice [lmap corner $corners {tile_tap $inst $corner $paths}]]
+      }
+      foreach pad $pads cell $current {
         replace_cell $pad $cell
+        [$block findInst $pad] setDoNotTouch 1
       }
-      set miss [tap_miss $inst $corners $paths $targets]
-      if {$miss < $best_miss - 0.5} {
-        set best_miss $miss
-        set best $choice
+      set start [lsearch -exact -index 0 $options $current]
+      if {$start < 0} {
+        error "taps: $name's buffers $current are not among the candidates"
       }
+    } else {
+      lappend options [list {} [lmap corner $corners {tile_tap $inst $corner $paths}]]
+      set pin_term [$inst findITerm clk]
+      set net [$pin_term getNet]
+      $net setDoNotTouch 0
+      set box [$pin_term getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set trial [get_full_name [insert_buffer -buffer_cell [lindex $candidates 0] -load_pins [get_pins $name/clk] \
+        -location [list $x $y] -buffer_name tap_delay -net_name tap_delay]]
+      foreach cell $candidates {
+        replace_cell $trial $cell
+        lappend options [list [list $cell] [lmap corner $corners {tile_tap $inst $corner $paths}]]
+      }
+      remove_buffers [list $trial]
+      [[$inst findITerm clk] getNet] setDoNotTouch 1
+      set start 0
     }
-    foreach pad $pads cell $best old $current {
-      replace_cell $pad $cell
-      if {$cell ne $old} {
-        incr changed
-      }
-      [$block findInst $pad] setDoNotTouch 1
-    }
-    puts [format "taps: %s buffers %s, %.1f ps from the targets, was %.1f" [$inst getName] \
-      [join $best " "] $best_miss $was]
+    dict set choices $name [list $options $start]
   }
-  return $changed
+
+  # one choice a tile, by rounds over the tiles until none gains
+  set taken {}
+  dict for {name entry} $choices {
+    dict set taken $name [lindex $entry 1]
+  }
+  set best [tap_spread $choices $taken [llength $corners]]
+  for {set round 0} {$round < 20} {incr round} {
+    set gained 0
+    dict for {name entry} $choices {
+      set options [lindex $entry 0]
+      for {set index 0} {$index < [llength $options]} {incr index} {
+        set trial [dict replace $taken $name $index]
+        set spread [tap_spread $choices $trial [llength $corners]]
+        if {[better_spread $spread $best]} {
+          set best $spread
+          set taken $trial
+          set gained 1
+        }
+      }
+    }
+    if {!$gained} {
+      break
+    }
+  }
+  puts [format "taps: chosen spread %.1f ps at the worse corner, %.1f ps summed over the corners" \
+    [lindex $best 0] [lindex $best 1]]
+
+  # the choices applied
+  set added {}
+  foreach inst [tile_insts] {
+    set name [$inst getName]
+    lassign [dict get $choices $name] options start
+    lassign [lindex $options [dict get $taken $name]] cells times
+    set pads [tile_pads $inst]
+    if {[llength $pads]} {
+      foreach pad $pads cell $cells {
+        [$block findInst $pad] setDoNotTouch 0
+        replace_cell $pad $cell
+        [$block findInst $pad] setDoNotTouch 1
+      }
+    } elseif {[llength $cells]} {
+      set pin_term [$inst findITerm clk]
+      [$pin_term getNet] setDoNotTouch 0
+      set box [$pin_term getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set pad [get_full_name [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $name/clk] \
+        -location [list $x $y] -buffer_name tap_delay -net_name tap_delay]]
+      set pad_inst [$block findInst $pad]
+      $pad_inst setDoNotTouch 1
+      foreach term [$pad_inst getITerms] {
+        if {[$term getSigType] eq "SIGNAL" && [$term getNet] ne "NULL"} {
+          [$term getNet] setDoNotTouch 1
+        }
+      }
+      lappend added $pad
+    }
+    puts [format "taps: %s buffers %s, taps %s ps" $name [expr {[llength $cells] ? [join $cells " "] : "none"}] \
+      [join [lmap time $times {format %.1f $time}] " / "]]
+  }
+  return $added
+}
+
+# For one choice a tile: the worst spread over the corners, the sum of the
+# spreads, and the sum of the squared distances from each corner's mean,
+# which lets tiles tied at an extreme move one at a time
+proc tap_spread {choices taken corner_count} {
+  set worst 0.0
+  set sum 0.0
+  set squares 0.0
+  for {set corner 0} {$corner < $corner_count} {incr corner} {
+    set times {}
+    dict for {name entry} $choices {
+      lappend times [lindex [lindex [lindex $entry 0] [dict get $taken $name]] 1 $corner]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    set worst [expr {max($worst, $spread)}]
+    set sum [expr {$sum + $spread}]
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$times]] / [llength $times]}]
+    foreach time $times {
+      set squares [expr {$squares + ($time - $mean) ** 2}]
+    }
+  }
+  return [list $worst $sum $squares]
+}
+
+proc better_spread {trial best} {
+  lassign $trial worst sum squares
+  lassign $best best_worst best_sum best_squares
+  if {$worst < $best_worst - 0.05} {
+    return 1
+  }
+  if {$worst > $best_worst + 0.05} {
+    return 0
+  }
+  if {$sum < $best_sum - 0.05} {
+    return 1
+  }
+  return [expr {$sum <= $best_sum + 0.05 && $squares < $best_squares - 0.5}]
 }
 
 # Cells that may move aside for a delay buffer: neither a block nor held

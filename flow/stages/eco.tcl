@@ -95,22 +95,28 @@ write_stage eco
 read_extracted_wires [build_path eco.def] [build_path eco.spef] $corners
 read_constraints $::env(FLOW_SDC)
 
-# The tiles' delay buffers sized again for the wires that they got, and
-# their nets routed once more
+# The tiles' delay buffers sized again for the wires that they got, with
+# one more at a tile that has none where that narrows the spread, and their
+# nets routed once more
 if {[info exists tap_delay_cells]} {
   report_tile_taps [build_path eco_taps_routed.tsv] $corners $tree_paths
   set before [layout_snapshot]
   remove_fillers
   global_route -start_incremental
-  set trimmed [trim_tile_taps $corners $tree_paths $tap_delay_cells]
-  puts "eco: $trimmed delay buffers sized again"
+  set added [rebalance_tile_taps $corners $tree_paths $tap_delay_cells]
+  puts "eco: delay buffers sized again, [llength $added] added"
+  if {[llength $added]} {
+    seat_tile_pads $added 4.0
+  }
   # The pads' seats and the first route moved wires of paths that met
   # before: a trial of R24 without this step left the SRAM's write data
   # 8.6 ps short at SS on the routed wires. Setup and hold are repaired once
   # more on those wires, with the clock network and the chains held as
   # before.
   set fixed [hold_cells]
+  set chains [release_failing_chains]
   repair_timing_in_place -setup -setup_margin $eco_setup_margin
+  hold_chains_again $chains
   with_hold_cells {
     repair_timing_in_place -hold -hold_margin $eco_hold_margin
   }
