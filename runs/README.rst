@@ -50,6 +50,12 @@ R30    both       slack, clocks    +17 / +2   0          +9     none      0     
                                                                                   (top)      (top)    `R26`_
 R31    both       sign-off         +25 / +14  0          +11    none      0      5,780      38,335   7ff46d6, `R31`_
                                                                                  (top)      (top)
+R32    rtu_top    slack            \-6.5      \-6.5      +10    none      \-     5,756      38,113   4c5df8e, 9e75b59,
+                                                                                                     `R32`_
+R33    rtu_top    ECO (trial)      \-27       \-562      0      none      \-     \-         \-       (9e75b59), `R32`_
+R34    rtu_top    slack, clocks    +15.6      0          +10    none      \-     5,758      38,109   b807635, `R32`_
+R35    both       sign-off         +16 / +14  0          +10    none      0      5,758      38,109   b807635, `R35`_
+                                                                                 (top)      (top)
 =====  =========  ===============  =========  =========  =====  ========  =====  =========  =======  =========================
 
 Hold cells by run, counted by ``scripts/hold_cells.py`` in the routed DEF (R27 and R28
@@ -67,6 +73,12 @@ R29    14,146           1,589            output correction with the wrong sign
 R30    13,097           1,180 / 1,184    every fix; tile without and with the 35 ps
                                          setup margin
 R31    12,848           1,184            release 1.1, ``make signoff``; 12,769 and
+                                         1,054 of them HB3xp67
+R32    12,377           1,184            the tile's views timed by the tables; the
+                                         tile as in R31
+R34    12,370           1,184            R32's routed top, ECO with the tap spread
+                                         and the chains' repair
+R35    12,370           1,184            release 1.2, ``make signoff``; 12,089 and
                                          1,054 of them HB3xp67
 =====  ===============  ===============  =============================================
 
@@ -109,6 +121,8 @@ F06    bench, coverage, mutants (tile);     tile bench catches survivor 92 (cont
 .. _R25: R25_release_1_0.rst
 .. _R26: R26_hold_causes.rst
 .. _R31: R31_release_1_1.rst
+.. _R32: R32_tile_views.rst
+.. _R35: R35_release_1_2.rst
 .. _F02: F02_mutants.rst
 .. _F04: F04_mutants.rst
 .. _F06: F06_mutant_survivors.rst

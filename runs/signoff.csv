@@ -21,18 +21,18 @@ rtu_top,bench_fill_fraction,0.015625
 rtu_top,bench_lanes,16
 rtu_top,bench_latency_cycles,12
 rtu_top,bench_pairs_per_cycle,15.75
-rtu_top,cell_area_um2,5544.89
+rtu_top,cell_area_um2,5522.57
 rtu_top,core_area_um2,124101
 rtu_top,die_area_um2,124101
 rtu_top,excepted_endpoints,1192
 rtu_top,exceptions,10
-rtu_top,hold_slack_ns,0.011148
+rtu_top,hold_slack_ns,0.010128
 rtu_top,lane_throughput,1
 rtu_top,latency_spread_cycles,0
 rtu_top,max_delays_ns,5.909
 rtu_top,period_ns,0.909
-rtu_top,power_mw,303.404
-rtu_top,setup_slack_ns,0.025346
-rtu_top,synth_cells,17432
+rtu_top,power_mw,303.454
+rtu_top,setup_slack_ns,0.015614
+rtu_top,synth_cells,17537
 rtu_top,timed_endpoints,41942
-rtu_top,wire_length_um,401350
+rtu_top,wire_length_um,400432
