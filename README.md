@@ -137,7 +137,9 @@ checksums are in `runs/reports/handoff_R35.txt`, and
 [doc/integration.rst](doc/integration.rst) says how each was made and checked, with
 R35's figures. Excerpts of the sign-off reports, flat timing, the project's checks and
 the hand-off view check of the run are in `runs/reports/` (`*_R35.txt`). The tile's
-layout is the same as R31's; its views, and the top built on them, are new.
+layout is the same as R31's; its views, and the top built on them, are new. CI
+(`.ci/run` with an empty HOME) passed in 14 minutes on commit 3593a04, which adds only
+these records to b807635.
 
 Release 1.1 is commit 7ff46d6 (run R31, [record](runs/R31_release_1_1.rst)). Its top
 was signed off on the tile's views of that release, which asked too little setup at the
