@@ -8,7 +8,10 @@ faults they could show. A second reading later added the cases SR-1 to SR-5, and
 of the changes made for timing closure (the group valid qualified at rank 2, the fill
 index register's place, the scan pins beside their chains, the designed clock
 trees and the port-register schedule), added CR-1 to CR-10. CR-11 was found by a
-simulation run, not by a reading. Each row
+simulation run, not by a reading. Release 1.3's change to the register port's reset
+was read in the same way before its patch was written, from the requirements and the
+changed sections of the specification and the interface description alone, which gave
+CR-12 to CR-23. Each row
 gives the failing case, its severity, what was changed, and the test or run that covers
 it. Bench runs are named by their plusargs (``test=arith``), model tests by their class.
 
@@ -246,10 +249,109 @@ it. Bench runs are named by their plusargs (``test=arith``), model tests by thei
        CONTROL stops every counter. Found by the routed four-state run on R23's netlists
        (CONTROL's count enable and GROUPS unknown); the RTL run does not show it.
      - high
-     - The interface description requires at power-up that ``rst_n`` be first sampled high
-       no earlier than the first core edge after configuration edge k+2 of the
-       configuration reset. The four-state bench follows this rule, and the run that shows
-       the hazard is kept as a listed miss.
+     - Release 1.2: the interface description requires at power-up that ``rst_n`` be
+       first sampled high no earlier than the first core edge after configuration edge k+2
+       of the configuration reset. Release 1.3 (the ECO in ``eco/``) lifts the rule: the
+       ``cfg_rst_n`` pin clears the forward flag at every edge that samples it low, and
+       the flag's copy to the core passes an AND gate with the pin.
      - ``make four-state-routed`` (power-up at the rule's minimum); ``make
-       four-state-powerup-order``, which fails
-
+       four-state-powerup-order``, which fails on release 1.2's routed top and passes on
+       the ECO'd top
+   * - CR-12
+     - Power-up with ``cfg_rst_n`` sampled low at one configuration edge k and ``reg_req``
+       already high: at edge k+1 the pin is high and the synchronized reset still holds
+       its unknown power-up value, so the flag may be set from a request raised during
+       the reset and reach a core that is already running. In a four-state run it is
+       unknown for one configuration period. In silicon the core performs the requested
+       access early, and again after the reset ends.
+     - high
+     - No design change: at edge k+1 only the synchronizer's first stage holds a known
+       value, and it must feed nothing but the second stage. The interface description
+       requires ``reg_req`` to be 0, or a request held stable, from power-up on, and
+       states that a request raised before the configuration reset takes effect may be
+       performed before it and again after it ends.
+     - not simulated: the four-state bench keeps ``reg_req`` low at power-up, and a
+       four-state run of this case shows the unknowns that silicon resolves to one of
+       the two stated outcomes
+   * - CR-13
+     - After power-up, a one-edge ``cfg_rst_n`` pulse while a request is raised: the flag
+       is cleared at edge k, set again at k+1 (the synchronized reset is still high) and
+       cleared at k+2, so the core can perform the access before the reset takes effect
+       and again after it. A pin released near edge k+1 can also leave the flag
+       metastable.
+     - medium
+     - Unchanged from release 1.2, where the flag was also live until edge k+2. The
+       interface row now says that only a request forwarded before the pin fell is
+       withdrawn, and the specification limits the claim on metastability to a pin
+       sampled low at two edges or more.
+     - ``make four-state-routed`` (configuration reset in a read, one-edge resets)
+   * - CR-14
+     - A ``cfg_rst_n`` pulse shorter than a configuration period that the flag's clear
+       samples and the synchronizer does not, or that neither samples: the flag clears
+       without a reset, or the core's copy drops for a moment.
+     - medium
+     - The forward flag is also the pending flag, so a cleared flag is forwarded again
+       once the acknowledge has fallen and the port does not hang. The interface
+       description requires every low pulse on ``cfg_rst_n`` to last at least one
+       configuration period.
+     - not simulated
+   * - CR-15
+     - A core reset while the core's acknowledge is crossing: the repeated access can
+       reload the holding register in the cycle where ``reg_rdata`` takes it.
+     - medium
+     - Unchanged from release 1.2. The interface row now says that the read data of that
+       access are not specified and the requester reads again.
+     - not simulated
+   * - CR-16
+     - The pin reaches the flag's next state and, through the AND gate, the core's
+       synchronizer, outside the reset synchronizer.
+     - medium
+     - The sign-off configuration of the ECO lists the pin into the flag as a crossing
+       with its reason. The AND gate is one cell, placed by the ECO stage, whose output
+       drives only the synchronizer's first stage.
+     - sign-off ``crossings`` of the ECO'd top
+   * - CR-17
+     - ``reg_ack`` can still rise at configuration edge k or k+1 after the pin falls,
+       although the row says the access is dropped without it.
+     - low
+     - Row reworded: ``reg_ack`` may rise before edge k+2, and then the access was
+       performed.
+     - ``make four-state-routed`` (configuration reset in a read)
+   * - CR-18
+     - In test mode the synchronizers are bypassed, so the pin term of the flag's clear
+       repeats the bypassed reset, and a stuck-at fault on it cannot be detected by scan.
+     - low
+     - Recorded as an undetectable fault in the specification's section Test.
+     - none (no fault simulation of the ECO cells)
+   * - CR-19
+     - The review's copy of the section Test ended in mid-sentence, so it could not see
+       whether the AND gate feeds a scan flop.
+     - low
+     - The section is complete in the specification: the first stages of the
+       clock-domain synchronizers stay off the chains, and their second stages are on
+       them.
+     - the scan flush of every chain of the ECO'd top
+   * - CR-20
+     - The pin's new paths were said to have no hold check in every mode.
+     - low
+     - The specification says that both sign-off modes bound them by one configuration
+       period without a hold check, and that test-mode capture is not a sign-off mode.
+     - sign-off ``exceptions`` and ``slack`` of the ECO'd top
+   * - CR-21
+     - The core was said to read 0 from the moment the pin falls, though the pin's path
+       may take up to one configuration period and the synchronizer two more core edges.
+     - low
+     - Reworded with that delay.
+     - none (wording)
+   * - CR-22
+     - The power-up rule did not say from when the core clock runs.
+     - low
+     - Both clocks must run from the start of both reset assertions.
+     - the four-state bench (both clocks from time 0)
+   * - CR-23
+     - The interface description spoke of the forward flag, which is internal, and did
+       not give the requester's duty at power-up.
+     - low
+     - The duty is stated at the ports (CR-12). The flag stays named, as the reason for
+       the rule.
+     - none (wording)

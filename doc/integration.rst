@@ -324,10 +324,18 @@ To start the unit:
    data) and configuration edge 3 (``reg_ack`` and ``reg_rdata``), the limits set in its
    testbench. In R35 it passed on the RTL and on the routed top, with both reset
    lengths (``build/checks/four_state*/simulation_*.log``).
-#. Release the resets in either order. After ``rst_n`` is sampled high at core edge ``k``,
-   a group or fill is accepted from edge ``k + 4``. After ``cfg_rst_n`` is sampled high at
-   configuration edge ``k``, a request is served from edge ``k + 2``. A request raised
-   while the core is still in reset waits for it.
+#. Release the resets in either order, with any overlap (release 1.3). After ``rst_n``
+   is sampled high at core edge ``k``, a group or fill is accepted from edge ``k + 4``.
+   After ``cfg_rst_n`` is sampled high at configuration edge ``k``, a request is served
+   from edge ``k + 2``. A request raised while the core is still in reset waits for it.
+   Keep ``reg_req`` at 0, or a request with stable fields, from power-up on, and make
+   every later low pulse on ``cfg_rst_n`` at least one configuration period long.
+
+Release 1.2 (and 1.0 and 1.1) still needs the order: ``rst_n`` may first be sampled high
+at the first core edge after configuration edge k+2 of the configuration reset, where k
+is the first configuration edge that samples ``cfg_rst_n`` low. Release 1.3 lifts it with
+a change to the register port's forward flag, made as a functional ECO on release 1.2's
+routed top (interface description, section Resets; specification, section Resets).
 
 The testbench, whose every run passed in R35's sign-off, holds both resets for 12 core
 cycles, releases ``cfg_rst_n`` at a falling edge of ``cfg_clk`` and ``rst_n`` two core

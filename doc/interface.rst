@@ -212,14 +212,27 @@ specified. The acknowledge of one request is never taken as the acknowledge of t
 Resets
 ======
 
-At power-up both resets must be asserted, with both clocks running, and the core reset
-must be held until the configuration reset has taken effect. If configuration edge k is
-the first to sample ``cfg_rst_n`` low, ``rst_n`` may first be sampled high at the first
-core edge after configuration edge k+2 (10 ns after edge k) or later. The reason is that
-the register port's forward flag is cleared only by the configuration reset, and the core
-reads that flag as soon as it leaves reset, so a flag left over from power-up would start
-an access that was never requested. After power-up either reset may be applied alone, as
-the tables below give.
+At power-up both resets must be asserted, with both clocks running from the start of
+both assertions, each until at least one edge of its own clock has sampled it low. From release 1.3 on they may then be
+released in either order and with any overlap: no register access is performed that was
+not requested, and CONTROL, STATUS and the counters start from their reset values. The
+register port's forward flag, which the core reads as soon as it leaves reset, is cleared
+at every configuration edge that samples the ``cfg_rst_n`` pin low, and the copy of the
+flag that enters the core's synchronizer is held at 0 while the pin is low. The core
+therefore reads no request from power-up until one is forwarded after the configuration
+reset has ended, whichever reset ends first. From power-up on, ``reg_req`` must be 0 or
+a request whose fields are held stable. A request raised before the configuration reset
+takes effect may be performed before it and again after it ends, and every access is
+idempotent. Every later low pulse on ``cfg_rst_n`` must last at least one configuration
+period (5 ns).
+
+Release 1.2 and earlier still require the order: if configuration edge k is the first to
+sample ``cfg_rst_n`` low, ``rst_n`` may first be sampled high at the first core edge
+after configuration edge k+2 (10 ns after edge k) or later. There the forward flag is
+cleared only by the synchronized configuration reset, two edges after the pin, and a flag
+left over from power-up could start an access that was never requested.
+
+After power-up either reset may be applied alone, as the tables below give.
 
 Each reset alone:
 
@@ -234,7 +247,11 @@ situation                                   outcome
 (release)                                   accepted; one at k+3 or earlier is ignored
 ``cfg_rst_n`` sampled low at cfg edge k     after edge k+2: ``reg_ack`` and
                                             ``reg_rdata`` are 0 and the access in
-                                            progress is abandoned; core traffic goes on
+                                            progress is abandoned; core traffic goes on;
+                                            a request forwarded before the pin fell is
+                                            withdrawn from the core within one
+                                            configuration period and two core edges of
+                                            the fall (release 1.3)
 ``cfg_rst_n`` sampled high at cfg edge k    a request sampled at cfg edge k+2 is served
 ==========================================  =============================================
 
@@ -252,14 +269,21 @@ but before the core acknowledged            (again, if it had already done it) a
 core reset after the core acknowledged      ``reg_ack`` rises: from that acknowledge if
                                             it crossed before the reset cleared it, else
                                             from a repeat of the access after the reset;
-                                            the next access is served normally
+                                            the read data of that access are not
+                                            specified and the requester reads again; the
+                                            next access is served normally
 core reset after ``reg_req`` fell           ``reg_ack`` falls as usual; the next access is
                                             served normally
-configuration reset during an access        the access is dropped without ``reg_ack``; the
-                                            core may have performed it once; the requester
-                                            issues it again after the reset
-request while the configuration side is     ignored until the reset takes effect and ends
-in reset
+configuration reset during an access        ``reg_ack`` may rise before edge k+2, and the
+                                            access was then performed; otherwise the
+                                            access is dropped without ``reg_ack``, the core
+                                            may have performed it once (in release 1.3
+                                            only if it saw the request before the fall of
+                                            the pin reached it), and the requester issues
+                                            it again after the reset
+request while the configuration side is     ignored until the reset takes effect and ends;
+in reset                                    one raised before the reset takes effect may
+                                            be performed before it and again after it
 ==========================================  =============================================
 
 Test mode

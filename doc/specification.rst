@@ -254,6 +254,26 @@ Configuration reset
    It clears the register port's handshake state and ``reg_ack``, and leaves the core
    domain and its traffic untouched.
 
+Forward flag (release 1.3)
+   The register port's forward flag is also cleared at every configuration edge that
+   samples the ``cfg_rst_n`` pin itself low, so from edge ``k`` rather than ``k + 2``,
+   and the flag reaches the core's synchronizer through an AND gate with the pin, so the
+   core reads 0 from power-up on and, after a later fall of the pin, within one
+   configuration period (the bound on the pin's paths) and two core edges. The two
+   resets may then be released in either order at power-up (see the interface
+   description, section Resets). When the pin has been sampled low at two edges or more,
+   its release cannot leave the flag metastable: the synchronized reset is still low and
+   holds new requests off, so the flag's next state is 0 whether the pin is seen high or
+   low. At the pin's fall the flag may resolve either way at edge ``k``; it is cleared at
+   a later edge by the pin or by the synchronized reset, and the core's copy is already
+   0. In both sign-off modes the two new paths from the pin are bounded, as the pin's
+   path to its synchronizer is, by one configuration period, and have no hold check.
+   Test-mode capture at speed is not a sign-off mode. No register has an asynchronous
+   reset, so there are no recovery or removal arcs. Release 1.2 clears the flag only by
+   the synchronized reset and requires the order of the interface description's release
+   1.2 rule. The change is a functional ECO on release 1.2's routed top (README, section
+   Releases).
+
 In ``test_mode`` both synchronizers are bypassed so that the tester controls reset from
 the ports.
 
@@ -384,7 +404,9 @@ Test
 ====
 
 Every flop outside the reset synchronizers is a scan flop, and the first stages of the
-clock-domain synchronizers stay off the chains. Each tile has two chains, ``scan_in[1:0]``
+clock-domain synchronizers stay off the chains. In release 1.3 the pin term of the
+forward flag's clear repeats, in test mode, the bypassed synchronized reset, so a
+stuck-at fault on it cannot be detected by scan. Each tile has two chains, ``scan_in[1:0]``
 to ``scan_out[1:0]``. At the top, chain ``2i`` runs through tile ``i``'s chain 0 and then
 lane ``i``'s ingress registers, and chain ``2i+1`` through tile ``i``'s chain 1 and then
 lane ``i``'s egress registers. Every tile's ``scan_in`` pins are therefore driven straight

@@ -163,9 +163,11 @@ a time or together, which the interface allows in any order.
 
 ``make four-state-powerup-order`` runs the bench once more on the routed top, as the run
 ``powerup_order`` (``+powerup=unordered``), with the one-edge power-up and no order between
-the two resets. It is a listed miss, kept to show the hazard that the rule closes, and its
-logs are in ``build/checks/four_state_powerup_order``. The RTL run is blind to this hazard
-(it passes with ``+powerup=unordered``), so the target has no RTL run.
+the two resets. Release 1.3's ECO'd top must pass it (logs in
+``build/checks_eco/four_state_powerup_order``). On release 1.2's routed top
+(``SIGNED_TOP=build/rtu_top``) it stays a listed miss of that release and the check's bad
+input (logs in ``build/checks/four_state_powerup_order``). The RTL run is blind to this
+hazard (it passes with ``+powerup=unordered``), so the target has no RTL run.
 
 A run applies four resets and sends traffic after each of them:
 
@@ -274,6 +276,14 @@ reads back unknown. It shows what a system that breaks the rule would see, and i
 as it is, failing, as long as the design reads the forward flag this way. ``make
 four-state`` and ``make four-state-routed`` follow the rule and pass on R23's netlists.
 
+Release 1.3 changes the way the design reads the flag (specification, section Resets):
+the ``cfg_rst_n`` pin clears it at every edge that samples the pin low, and the flag's
+copy to the core passes an AND gate with the pin. The bench is unchanged, and its
+``powerup_order`` run is the test of the change. It passes on the ECO'd routed top with
+no failure after any of the four resets, and still fails on release 1.2's. The case in
+which ``reg_req`` is already raised during a one-edge power-up reset is not simulated
+(design review, CR-12).
+
 What the check does not cover: test mode and scan shift (``test_mode`` and ``scan_en`` stay
 at 0), ``scan_out``, any timing (the cell models run at zero delay), internal state that does
 not reach an output, and other phases between the two clocks, which keep one phase here.
@@ -295,6 +305,5 @@ flat timing across the hierarchy    the tile's port budgets                     
 scan shift simulation               every chain flushes                         CI
 four-state simulation of the RTL    no control output unknown after a reset     CI
 four-state simulation, routed top   the same on the routed netlists             not yet
-four-state power-up with no order   the hazard of CR-11, a listed miss          by hand,
-                                                                                fails
+four-state power-up with no order   the hazard of CR-11, closed in release 1.3  sign-off
 ==================================  ==========================================  ===========
