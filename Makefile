@@ -6,6 +6,12 @@ SDC_HELPERS  ?= /opt/signoff
 PYTHON       ?= python3
 OPENROAD     ?= openroad
 
+# The routed top and the RTL that the project checks read: release 1.3's
+# ECO'd top and its patched RTL (SIGNED_TOP=build/rtu_top SIGNED_RTL=rtl for
+# release 1.2's)
+SIGNED_TOP ?= build/rtu_top_eco
+SIGNED_RTL ?= build/rtu_top_eco/rtl
+
 include tools/tools.mk
 include checks.mk
 include flat.mk
@@ -205,6 +211,8 @@ $(TOP)/final.gds: $(TOP)/eco.odb \
     $(call sums,$(TOP),$(TOP_SCRIPTS) flow/eco.tcl flow/extract.tcl flow/taps.tcl flow/stages/final.tcl constraints/rtu_top.sdc)
 	$(TOP_LAYOUT_ENV) OPENROAD=$(OPENROAD) $(call LAYOUT_COMMAND,flow/stages/final.tcl,$(TOP_THREADS),$(TOP)/final.log)
 
+include eco/eco.mk
+
 top-image: $(TOP)/place.png $(TOP)/place_band.png
 
 TOP_IMAGE_ENV = QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP)/place.def PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -235,12 +243,14 @@ ci-floorplan-check: $(TILE)/place.odb $(TOP)/place.odb
 ci-model:
 	$(PYTHON) -m unittest model/test_rtu_model.py
 
-# The testbench on the RTL, its coverage and mutants, by the sign-off command
+# The testbench on the RTL, its coverage and mutants, by the sign-off command,
+# and on release 1.3's patched RTL
 CI_OUT := build/ci
-ci-function:
+ci-function: $(ECO)/design.json
 	signoff lock
 	signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/rtu_top
 	signoff run signoff/rtu_tile.toml --only lock,design,bench -j 8 --out $(CI_OUT)/rtu_tile
+	signoff run signoff/rtu_top_eco.toml --only lock,design,bench -j 8 --out $(CI_OUT)/rtu_top_eco
 
 # Constraints and taps of each placed level, before routing
 ci-early: $(TILE)/place.odb $(TOP)/place.odb
@@ -273,39 +283,46 @@ $(TOP)/views/rtu_top.lef: $(TOP)/final.gds $(call sums,$(TOP),$(TOP_SCRIPTS) flo
 	done
 
 # Hand-off: each level's GDS, abstract, timing views, netlist, parasitics and
-# constraints as read by the final stage, in one folder a level
+# constraints as read by the final stage, in one folder a level. The top is
+# the signed-off one, release 1.3's ECO'd top unless SIGNED_TOP names another.
 HANDOFF := build/handoff
 
-handoff: tile-views top-views
+handoff: tile-views $(SIGNED_TOP)/views/rtu_top.lef
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rtu_tile $(HANDOFF)/rtu_top
-	for level in rtu_tile rtu_top; do \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
-	  cp build/$$level/$$level.final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef && \
-	  cp build/$$level/$$level.final.sdc $(HANDOFF)/$$level/$$level.sdc || exit 1; \
+	for level in rtu_tile:$(TILE) rtu_top:$(SIGNED_TOP); do \
+	  name=$${level%%:*}; folder=$${level#*:}; \
+	  cp $$folder/final.gds $(HANDOFF)/$$name/$$name.gds && \
+	  cp $$folder/views/$$name.lef $$folder/views/$${name}_*.lib $(HANDOFF)/$$name/ && \
+	  cp $$folder/$$name.final.v $(HANDOFF)/$$name/$$name.v && \
+	  cp $$folder/final.spef $(HANDOFF)/$$name/$$name.spef && \
+	  cp $$folder/$$name.final.sdc $(HANDOFF)/$$name/$$name.sdc || exit 1; \
 	done
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 
-# Sign-off: every level from its sources to GDS, the whole sign-off run of
-# each, tile first, then the project's own checks on the routed design. All
-# of them run, and the target fails if any of them failed.
+# Sign-off: every level from its sources to GDS, release 1.2's top and the
+# ECO on it, the whole sign-off run of the tile and of the ECO'd top, then
+# the project's own checks on the ECO'd top. All of them run, and the target
+# fails if any of them failed.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := 8
 PROJECT_CHECKS := routed-fanout routed-balance routed-slvt routed-hold-cells routed-floorplan-check four-state \
-  four-state-routed scan-flush-routed flat-timing perf-check perf-check-routed pin-map-check handoff-views-check \
-  mutant-proofs
+  four-state-routed four-state-powerup-order scan-flush-routed flat-timing perf-check perf-check-routed \
+  pin-map-check handoff-views-check mutant-proofs
 
-signoff: tile-views top-final tile-final-image top-final-image
+signoff: tile-views top-final eco-views tile-final-image eco-final-image
 	@failed=""; \
 	$(MAKE) --no-print-directory bump-sources-check || failed="$$failed bump-sources-check"; \
 	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rtu_tile || failed="$$failed signoff:rtu_tile"; \
-	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rtu_top || failed="$$failed signoff:rtu_top"; \
+	signoff run signoff/rtu_top_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rtu_top_eco || failed="$$failed signoff:rtu_top_eco"; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every sign-off run and project check passed"
+
+# Release 1.2's top: its own sign-off run and its four-state power-up miss
+signoff-release-1.2: tile-views top-final
+	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rtu_top
 
 # Feed points of the top's drop analysis, one set for each bump, written
 # from the floorplan's bump sites into a file that the sign-off
@@ -321,38 +338,39 @@ bump-sources-check: $(TOP)/floorplan.odb
 # The check fails when the committed map no longer matches the DEF.
 .PHONY: pin-map pin-map-check
 
-pin-map: $(TOP)/final.gds
-	$(PYTHON) scripts/pin_map.py $(TOP)/final.def --out doc/pin_map.rst
+pin-map: $(SIGNED_TOP)/final.gds
+	$(PYTHON) scripts/pin_map.py $(SIGNED_TOP)/final.def --out doc/pin_map.rst
 
-pin-map-check: $(TOP)/final.gds
-	$(PYTHON) scripts/pin_map.py $(TOP)/final.def --out doc/pin_map.rst --check
+pin-map-check: $(SIGNED_TOP)/final.gds
+	$(PYTHON) scripts/pin_map.py $(SIGNED_TOP)/final.def --out doc/pin_map.rst --check
 
 # The top's hand-off views against the routed top: the abstract's pins
 # against the DEF and the pin map, and the Liberty views' port arcs against
 # timing of the top with every tile's own netlist and wires, in one timer
 # session a corner. A session takes 10 to 17 minutes and 6 GB at three
 # threads.
-HANDOFF_VIEWS         := build/handoff_views
+HANDOFF_VIEWS         := build/handoff_views$(SIGNED_SUFFIX)
 HANDOFF_CORNERS       := ss ff tt
 HANDOFF_VIEWS_JOBS    := 3
 HANDOFF_VIEWS_THREADS := 3
 
 .PHONY: handoff-views-check handoff-views-sessions
 
-handoff-views-check: top-views
+handoff-views-check: $(SIGNED_TOP)/views/rtu_top.lef
 	$(MAKE) --no-print-directory -j $(HANDOFF_VIEWS_JOBS) handoff-views-sessions
-	$(PYTHON) scripts/handoff_views_check.py --lef $(TOP)/views/rtu_top.lef --def $(TOP)/final.def \
-	  --pin-map doc/pin_map.rst --views $(TOP)/views/rtu_top --flat $(HANDOFF_VIEWS) \
+	$(PYTHON) scripts/handoff_views_check.py --lef $(SIGNED_TOP)/views/rtu_top.lef --def $(SIGNED_TOP)/final.def \
+	  --pin-map doc/pin_map.rst --views $(SIGNED_TOP)/views/rtu_top --flat $(HANDOFF_VIEWS) \
 	  --corners $(HANDOFF_CORNERS) --out $(HANDOFF_VIEWS)/handoff_views.tsv
 
 handoff-views-sessions: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(corner).rpt)
 
 # A session that fails leaves its status and log and no report, so the
 # checker stops on it and the next run repeats it.
-$(HANDOFF_VIEWS)/%.rpt: $(TILE)/final.gds $(TOP)/final.gds scripts/handoff_views.tcl flow/lib.tcl constraints/rtu_top.sdc
+$(HANDOFF_VIEWS)/%.rpt: $(TILE)/final.gds $(SIGNED_TOP)/final.gds scripts/handoff_views.tcl flow/lib.tcl constraints/rtu_top.sdc
 	@mkdir -p $(@D)
 	rm -f $(HANDOFF_VIEWS)/$*.*
 	VIEWS_CORNER=$* VIEWS_OUT=$(HANDOFF_VIEWS)/$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEWS_NETLISTS="$(TILE)/rtu_tile.final.v $(SIGNED_TOP)/rtu_top.final.v" VIEWS_SPEF=$(SIGNED_TOP)/final.spef \
 	  $(STA) -threads $(HANDOFF_VIEWS_THREADS) -no_splash -exit scripts/handoff_views.tcl > $(HANDOFF_VIEWS)/$*.log 2>&1; \
 	  echo $$? > $(HANDOFF_VIEWS)/$*.status
 
@@ -366,29 +384,29 @@ routed-balance: $(TILE)/final.gds
 	$(PYTHON) scripts/stage_balance.py $(TILE)/stages_final.tsv > $(TILE)/stage_balance_final.rpt; \
 	  status=$$?; cat $(TILE)/stage_balance_final.rpt; exit $$status
 
-routed-slvt: $(TILE)/final.gds $(TOP)/final.gds
-	$(PYTHON) scripts/vt_share.py $(TILE)/final.def $(TOP)/final.def
+routed-slvt: $(TILE)/final.gds $(SIGNED_TOP)/final.gds
+	$(PYTHON) scripts/vt_share.py $(TILE)/final.def $(SIGNED_TOP)/final.def
 
 # Hold cells of the routed levels against each level's bound
-routed-hold-cells: $(TILE)/final.gds $(TOP)/final.gds
+routed-hold-cells: $(TILE)/final.gds $(SIGNED_TOP)/final.gds
 	$(PYTHON) scripts/hold_cells.py $(TILE)/final.def --lef $(CELL_LEFS) > $(TILE)/hold_cells.rpt; \
 	  status=$$?; tail -1 $(TILE)/hold_cells.rpt; \
-	$(PYTHON) scripts/hold_cells.py $(TOP)/final.def --lef $(CELL_LEFS) $(SRAM_LEF) $(TILE_VIEWS) \
-	  > $(TOP)/hold_cells.rpt; top_status=$$?; tail -1 $(TOP)/hold_cells.rpt; \
+	$(PYTHON) scripts/hold_cells.py $(SIGNED_TOP)/final.def --lef $(CELL_LEFS) $(SRAM_LEF) $(TILE_VIEWS) \
+	  > $(SIGNED_TOP)/hold_cells.rpt; top_status=$$?; tail -1 $(SIGNED_TOP)/hold_cells.rpt; \
 	  exit $$(( status > top_status ? status : top_status ))
 
 # The routed levels against the floorplan and scan targets
-routed-floorplan-check: $(TILE)/final.gds $(TOP)/final.gds
+routed-floorplan-check: $(TILE)/final.gds $(SIGNED_TOP)/final.gds
 	$(PYTHON) scripts/floorplan_check.py --level rtu_tile --def $(TILE)/final.def \
 	  --settings flow/rtu_tile/setup.tcl --report $(TILE)/floorplan.rpt --lef $(CELL_LEFS) \
 	  > $(TILE)/floorplan_final.rpt; status=$$?; tail -1 $(TILE)/floorplan_final.rpt; \
-	$(PYTHON) scripts/floorplan_check.py --level rtu_top --def $(TOP)/final.def \
-	  --settings flow/rtu_top/setup.tcl --report $(TOP)/floorplan.rpt \
-	  --lef $(CELL_LEFS) $(SRAM_LEF) $(TILE_VIEWS) > $(TOP)/floorplan_final.rpt; \
-	  top_status=$$?; tail -1 $(TOP)/floorplan_final.rpt; \
+	$(PYTHON) scripts/floorplan_check.py --level rtu_top --def $(SIGNED_TOP)/final.def \
+	  --settings flow/rtu_top/setup.tcl --report $(SIGNED_TOP)/floorplan.rpt \
+	  --lef $(CELL_LEFS) $(SRAM_LEF) $(TILE_VIEWS) > $(SIGNED_TOP)/floorplan_final.rpt; \
+	  top_status=$$?; tail -1 $(SIGNED_TOP)/floorplan_final.rpt; \
 	  exit $$(( status > top_status ? status : top_status ))
 
-.PHONY: tile-final-image top-final-image top-views handoff signoff routed-floorplan-check routed-fanout \
+.PHONY: tile-final-image top-final-image top-views handoff signoff signoff-release-1.2 routed-floorplan-check routed-fanout \
   routed-balance routed-slvt routed-hold-cells
 
 # Hold of a stage as sign-off reads it, one corner and mode a session, for
@@ -405,3 +423,4 @@ stage-hold:
 	  PLATFORM_DIR=$(PLATFORM_DIR) HOLD_STAGE=$(STAGE) HOLD_CORNER=$(CORNER) SIGNOFF_MODE=$(MODE) \
 	  $(OPENROAD) -threads 4 -no_splash -exit scripts/stage_hold.tcl > build/$(LEVEL)/hold_$(STAGE).log 2>&1; \
 	  status=$$?; cat build/$(LEVEL)/hold_$(STAGE)_$(MODE)_$(shell echo $(CORNER) | tr A-Z a-z).rpt; exit $$status
+

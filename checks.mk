@@ -8,6 +8,16 @@ PYTHON       ?= python3
 CHECKS        := build/checks
 CHECK_THREADS := 4
 
+# Results on the routed top go to a folder of its own, named by the top's
+# folder: build/checks for build/rtu_top and build/checks_eco for
+# build/rtu_top_eco. The same suffix marks the flat timing, performance and
+# hand-off view results. The kit's copies and the tile's own results stay in
+# build/checks.
+signed_suffix     = $(patsubst _rtu_top%,%,_$(notdir $(1)))
+SIGNED_SUFFIX    := $(call signed_suffix,$(SIGNED_TOP))
+SIGNED_CHECKS    := $(CHECKS)$(SIGNED_SUFFIX)
+SIGNED_RTL_FILES := $(patsubst rtl/%,$(SIGNED_RTL)/%,$(sort $(wildcard rtl/*.sv)))
+
 .PHONY: four-state four-state-routed four-state-powerup-order scan-flush-tile scan-flush-top scan-flush-routed
 
 # The kit's models are of the RVT cells, which the design uses for hold
@@ -29,15 +39,15 @@ $(CHECKS)/kit/%_SL.v: $(KIT_MODEL_DIR)/%.v
 # four-state simulation of the RTL, and of the routed top with the tile's
 # own netlist, each with the shortest resets and long ones, the power-up
 # in the interface's order
-FOUR_STATE        := $(CHECKS)/four_state
-FOUR_STATE_ROUTED := $(CHECKS)/four_state_routed
+FOUR_STATE        := $(SIGNED_CHECKS)/four_state
+FOUR_STATE_ROUTED := $(SIGNED_CHECKS)/four_state_routed
 FOUR_STATE_RUNS   := --run short=+reset_edges=1 --run long=+reset_edges=40 --timeout 600
-ROUTED_NETLISTS   := build/rtu_tile/rtu_tile.final.v build/rtu_top/rtu_top.final.v
+ROUTED_NETLISTS   := build/rtu_tile/rtu_tile.final.v $(SIGNED_TOP)/rtu_top.final.v
 
-four-state: $(CHECK_KIT_L)
+four-state: $(CHECK_KIT_L) $(SIGNED_RTL_FILES)
 	$(PYTHON) scripts/four_state_check.py --out $(FOUR_STATE) $(FOUR_STATE_RUNS) \
 	  --simulate "$(call SIMULATE_COMMAND,$(FOUR_STATE)/files.f,four_state_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS))" \
-	  tb/four_state_tb.sv tb/models/fakeram_256x128.v $(sort $(wildcard rtl/*.sv)) $(CHECK_KIT_L)
+	  tb/four_state_tb.sv tb/models/fakeram_256x128.v $(SIGNED_RTL_FILES) $(CHECK_KIT_L)
 
 four-state-routed: $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R)
 	$(PYTHON) scripts/four_state_check.py --out $(FOUR_STATE_ROUTED) $(FOUR_STATE_RUNS) \
@@ -45,8 +55,10 @@ four-state-routed: $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R)
 	  tb/four_state_tb.sv tb/models/fakeram_256x128.v $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R) $(ROUTED_NETLISTS)
 
 # The one-edge power-up with no order between the resets, on the routed top
-# alone (the RTL run does not see the hazard). It is a known miss and fails.
-FOUR_STATE_POWERUP := $(CHECKS)/four_state_powerup_order
+# alone (the RTL run does not see the hazard). Release 1.3's ECO'd top
+# passes it; release 1.2's top (SIGNED_TOP=build/rtu_top) fails it, a listed
+# miss of that release and the check's bad input.
+FOUR_STATE_POWERUP := $(SIGNED_CHECKS)/four_state_powerup_order
 
 four-state-powerup-order: $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R)
 	$(PYTHON) scripts/four_state_check.py --out $(FOUR_STATE_POWERUP) \
@@ -58,7 +70,12 @@ four-state-powerup-order: $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R)
 # ones, the top with the tile's own netlist
 SCAN_STAGE ?= place
 SCAN_TILE  := $(CHECKS)/scan_tile_$(SCAN_STAGE)
-SCAN_TOP   := $(CHECKS)/scan_top_$(SCAN_STAGE)
+
+# Only the final stage is taken from SIGNED_TOP. An ECO'd top has no earlier
+# stages, so those always come from build/rtu_top.
+SCAN_TOP_BUILD := $(if $(filter final,$(SCAN_STAGE)),$(SIGNED_TOP),build/rtu_top)
+SCAN_TOP       := $(CHECKS)$(call signed_suffix,$(SCAN_TOP_BUILD))/scan_top_$(SCAN_STAGE)
+
 # The clock tree stage orders each chain by clock leaf and writes the map anew.
 SCAN_MAP   := scan_chains$(if $(filter place,$(SCAN_STAGE)),,_cts).tsv
 
@@ -71,10 +88,10 @@ scan-flush-tile: build/rtu_tile/$(SCAN_STAGE).odb $(CHECK_KIT_L) $(CHECK_KIT_SL)
 	  --netlist build/rtu_tile/rtu_tile.$(SCAN_STAGE).v --chains build/rtu_tile/$(SCAN_MAP) \
 	  tb/scan_flush_bench.sv tb/scan_flush_tile_tb.sv $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R) build/rtu_tile/rtu_tile.$(SCAN_STAGE).v
 
-scan-flush-top: build/rtu_tile/$(SCAN_STAGE).odb build/rtu_top/$(SCAN_STAGE).odb $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R)
+scan-flush-top: build/rtu_tile/$(SCAN_STAGE).odb $(SCAN_TOP_BUILD)/$(SCAN_STAGE).odb $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R)
 	$(PYTHON) scripts/scan_flush.py --out $(SCAN_TOP) \
 	  --simulate "$(call SIMULATE_COMMAND,$(SCAN_TOP)/files.f,scan_flush_top_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS)) $(SIMULATE_NETLIST)" \
-	  --netlist build/rtu_top/rtu_top.$(SCAN_STAGE).v --chains build/rtu_top/$(SCAN_MAP) \
+	  --netlist $(SCAN_TOP_BUILD)/rtu_top.$(SCAN_STAGE).v --chains $(SCAN_TOP_BUILD)/$(SCAN_MAP) \
 	  --block rtu_tile=build/rtu_tile/$(SCAN_MAP) --cfg-chain last \
 	  tb/scan_flush_bench.sv tb/scan_flush_top_tb.sv tb/models/fakeram_256x128.v $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R) \
-	  build/rtu_tile/rtu_tile.$(SCAN_STAGE).v build/rtu_top/rtu_top.$(SCAN_STAGE).v
+	  build/rtu_tile/rtu_tile.$(SCAN_STAGE).v $(SCAN_TOP_BUILD)/rtu_top.$(SCAN_STAGE).v

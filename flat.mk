@@ -1,6 +1,6 @@
 # Flat timing of the routed top with every tile's own netlist and wires
 
-FLAT          := build/flat
+FLAT          := build/flat$(SIGNED_SUFFIX)
 FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
 FLAT_SLICES   := 4
 FLAT_TILES    := 16
@@ -25,10 +25,11 @@ flat-slices: $(FLAT_RUNS)
 
 # A session that fails leaves its status and log and no report, so the
 # checker stops on it and the next run repeats it.
-$(FLAT)/%.rpt: build/rtu_tile/final.gds build/rtu_top/final.gds scripts/flat_timing.tcl flow/lib.tcl constraints/rtu_top.sdc
+$(FLAT)/%.rpt: build/rtu_tile/final.gds $(SIGNED_TOP)/final.gds scripts/flat_timing.tcl flow/lib.tcl constraints/rtu_top.sdc
 	@mkdir -p $(@D)
 	rm -f $(FLAT)/$*.*
 	FLAT_CORNER=$(word 2,$(subst _, ,$*)) SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) \
 	FLAT_SLICE=$(word 3,$(subst _, ,$*))/$(FLAT_SLICES) FLAT_OUT=$(FLAT)/$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLAT_NETLISTS="build/rtu_tile/rtu_tile.final.v $(SIGNED_TOP)/rtu_top.final.v" FLAT_SPEF=$(SIGNED_TOP)/final.spef \
 	  $(STA) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1; \
 	  echo $$? > $(FLAT)/$*.status

@@ -36,3 +36,23 @@ rtu_top,setup_slack_ns,0.015614
 rtu_top,synth_cells,17537
 rtu_top,timed_endpoints,41942
 rtu_top,wire_length_um,400432
+rtu_top-eco,bench_cycles,2632
+rtu_top-eco,bench_fill_fraction,0.015625
+rtu_top-eco,bench_lanes,16
+rtu_top-eco,bench_latency_cycles,12
+rtu_top-eco,bench_pairs_per_cycle,15.75
+rtu_top-eco,cell_area_um2,5522.85
+rtu_top-eco,core_area_um2,124101
+rtu_top-eco,die_area_um2,124101
+rtu_top-eco,excepted_endpoints,1198
+rtu_top-eco,exceptions,10
+rtu_top-eco,hold_slack_ns,0.010128
+rtu_top-eco,lane_throughput,1
+rtu_top-eco,latency_spread_cycles,0
+rtu_top-eco,max_delays_ns,5.909
+rtu_top-eco,period_ns,0.909
+rtu_top-eco,power_mw,303.454
+rtu_top-eco,setup_slack_ns,0.015643
+rtu_top-eco,synth_cells,17439
+rtu_top-eco,timed_endpoints,41942
+rtu_top-eco,wire_length_um,400565
