@@ -309,7 +309,7 @@ PROJECT_CHECKS := routed-fanout routed-balance routed-slvt routed-hold-cells rou
   four-state-routed four-state-powerup-order scan-flush-routed flat-timing perf-check perf-check-routed \
   pin-map-check handoff-views-check mutant-proofs
 
-signoff: tile-views top-final eco-views tile-final-image eco-final-image
+signoff: tile-views top-final eco-views $(ECO)/design.json $(ECO)/synth/rtu_top.v tile-final-image eco-final-image
 	@failed=""; \
 	$(MAKE) --no-print-directory bump-sources-check || failed="$$failed bump-sources-check"; \
 	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rtu_tile || failed="$$failed signoff:rtu_tile"; \
