@@ -715,7 +715,8 @@ def level_report(args, level):
             raise Unread("%s can't be read: %s" % (path, error.strerror or error))
         except ValueError as error:
             raise Unread("%s is not JSON: %s" % (path, error))
-        if not isinstance(report, dict) or report.get("name") != level:
+        expected = args.top_name if level == "rtu_top" else level
+        if not isinstance(report, dict) or report.get("name") != expected:
             raise Unread("%s is not a report of %s" % (path, level))
         REPORTS[path] = report
     return REPORTS[path], path
@@ -1153,6 +1154,8 @@ def main():
     parser.add_argument("build", nargs="?", default="build", help="build folder of the run")
     parser.add_argument("--tile-signoff", default=None, help="sign-off folder of the tile (BUILD/signoff/rtu_tile)")
     parser.add_argument("--top-signoff", default=None, help="sign-off folder of the top (BUILD/signoff/rtu_top)")
+    parser.add_argument("--top-name", default="rtu_top",
+                        help="name in the top's sign-off report (rtu_top-eco for release 1.3's ECO'd top)")
     parser.add_argument("--repo", default=".", help="the clone the run was made in, for its commit and sources")
     parser.add_argument("--commit", default=None, help="the run's commit, when the clone has moved on since")
     parser.add_argument("--signoff-log", default=None, help="output of make signoff, for the checks that leave no file")
