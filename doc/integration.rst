@@ -8,15 +8,18 @@ place it in the shader core. The interface description (*Archerfish-RTU interfac
 defines what the ports and registers do, and the specification (*Archerfish-RTU
 specification*) explains how the unit is built.
 
-These notes are those of release 1.2 (commit b807635). Its run R35 was ``make signoff``
-from a clean clone, which builds both levels from their sources to GDS, runs the sign-off
-command's whole run on each and then the project's checks, followed by ``make handoff``,
-which writes the hand-off views from the same layout. Both levels got SIGNOFF PASS in
-R35, the tile with 27 checks passed and the top with 29, none failed and the rest not
-applicable, and ``make signoff`` ended with "every sign-off run and project check
-passed". Every measured figure below comes from R35's own reports and outputs, and each
-is given once. ``scripts/integration_figures.py`` prints them all, with the file that
-each comes from, from a run's build folder.
+These notes are those of release 1.3 (commit fc7b3b4). Release 1.3 is release 1.2's
+routed top with a functional ECO of three cells at the register port, which lets the two
+resets be released in either order at power-up (section Resets and test mode); the tile
+is release 1.2's. Its run R38 was ``make signoff`` from a clean clone, which builds both
+levels from their sources to GDS, makes the ECO on the routed top, runs the sign-off
+command's whole run on the tile and on the ECO'd top and then the project's checks on
+the ECO'd top, followed by ``make handoff``, which writes the hand-off views from the
+same layout. Both got SIGNOFF PASS in R38, the tile with 27 checks passed and the ECO'd
+top with 30, none failed and the rest not applicable, and ``make signoff`` ended
+with "every sign-off run and project check passed". Every measured figure below comes
+from R38's own reports and outputs, and each is given once. ``scripts/integration_figures.py``
+prints them all, with the file that each comes from, from a run's build folder.
 
 Hand-off
 ========
@@ -29,12 +32,12 @@ the tile's folder is needed only to time or check the column flat, with each til
 netlist and wires.
 
 The netlists hold cells of all three threshold flavours of the kit. Hold repair adds the
-RVT delay cell HB3xp67 besides LVT buffers, and in R35 every RVT cell is an HB3xp67:
+RVT delay cell HB3xp67 besides LVT buffers, and in R38 every RVT cell is an HB3xp67:
 
 =========  ======  ======  =====================
 level      LVT     SLVT    RVT (all HB3xp67)
 =========  ======  ======  =====================
-top        21,738  1,073   15,298
+top        21,741  1,073   15,298
 tile       18,913  9,938   1,121
 =========  ======  ======  =====================
 
@@ -47,7 +50,7 @@ LEF and GDS besides the LVT and SLVT ones.
 
    * - file
      - how it is made
-     - what checked it in R35
+     - what checked it in R38
    * - ``LEVEL.gds``
      - Written by the final stage from the routed database (at the top, the database
        after the post-route ECO), with the kit's cell layouts. The top's GDS holds the
@@ -65,7 +68,7 @@ LEF and GDS besides the LVT and SLVT ones.
        occupies is obstructed over the whole outline, except the tile's M6, which holds
        its supply pins and is left open for the top's wires.
      - The tile's abstract by ``macros`` at the top (its LEF, Liberty and model agree on
-       pins). The top's abstract is read by ``make handoff-views-check`` (in R35's
+       pins). The top's abstract is read by ``make handoff-views-check`` (in R38's
        ``make signoff``) against the routed DEF and the pin map.
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - Timing model of one corner, each written in a session of its own on the extracted
@@ -76,9 +79,9 @@ LEF and GDS besides the LVT and SLVT ones.
      - The tile's views by ``macros`` and ``corners`` at the top, which is timed through
        them. Sign-off does not compare a view with its layout: the project's flat timing
        (``make flat-timing``) times the column with the tiles' own netlists and wires
-       instead, and met setup and hold in func and shift at SS and FF (in R35 by at
+       instead, and met setup and hold in func and shift at SS and FF (in R38 by at
        least 14.3 ps of setup and 10.1 ps of hold). The top's views are read by ``make
-       handoff-views-check`` (in R35's ``make signoff``) against flat timing of the
+       handoff-views-check`` (in R38's ``make signoff``) against flat timing of the
        routed top at SS, FF and TT. Every view is timed by the tables alone, as sign-off
        times; the routing stages' timing aim is turned off first.
    * - ``LEVEL.v``
@@ -106,8 +109,8 @@ The hand-off view check compares every pin of the top's abstract with the routed
 and the pin map, and every setup, hold and clock-to-output value of the three timing
 views with timing of the routed top and its tiles' own netlists and wires. It does not
 compare pin capacitances, limits, transition tables or the abstract's obstructions. Its
-result in R35: the abstract matches the routed DEF and the pin map (3,987 signal and 2
-supply pins), and all 15,820 values of each corner lie within their margins. At the 32
+result in R38: the abstract matches the routed DEF and the pin map (3,987 signal and 2
+supply pins), and all 15,822 values of each corner lie within their margins. At the 32
 scan inputs that enter the tiles' chains, where release 1.1's views asked up to 9.6 ps
 less setup than flat timing found, the views now ask between 0.39 ps less and 1.09 ps
 more (run R32 traced the difference to the tile's views). The abstract, netlists and
@@ -117,7 +120,7 @@ no check of the project (sign-off reads ``final.gds`` itself).
 The top's sign-off run also passed ``levels``, which requires the tile's own whole run to
 have passed on the same GDS and RTL. The reports are not copied into the hand-off folder.
 ``make signoff`` leaves each level's sign-off report in ``build/signoff/LEVEL/report.json``,
-and ``make flat-timing`` leaves the flat timing report in ``build/flat/flat_timing.rpt``.
+and ``make flat-timing`` leaves the flat timing report in ``build/flat_eco/flat_timing.rpt``.
 
 Three limits of the hand-off should be known before it is used:
 
@@ -126,16 +129,16 @@ Three limits of the hand-off should be known before it is used:
   merged into the GDS, and the macro checked again, before tape-out.
 * The SPEF and the views rest on OpenROAD's extraction with the kit's rules and the cut
   resistances, the one that the post-route ECO uses. Sign-off extracts the layout again
-  in its own run and leaves its parasitics in ``build/signoff/rtu_top/parasitics/``. No
+  in its own run and leaves its parasitics in ``build/signoff/rtu_top_eco/parasitics/``. No
   check has compared the two files.
 * The written SDC is the layout flow's mode, and it holds two settings that exist only
   in the flow. The top's leaves ``scan_en`` untimed for setup. Both levels raise the
   minimum output delays by the reference register's early-to-late clock spread at FF,
   because the flow's timer checks output hold against that register's late arrival and
-  sign-off's against its early one. In R35's written SDC the raised minimum is 40.66 ps
+  sign-off's against its early one. In R38's written SDC the raised minimum is 40.66 ps
   on the top's 545 ``clk`` outputs, 28.20 ps on its 34 ``cfg_clk`` outputs and 14.01 ps
   on the tile's 34 outputs. Sign-off's modes keep a minimum of 0 on every output (as
-  read in R35's sign-off timing of both levels), and so do the sessions that write the
+  read in R38's sign-off timing of both levels), and so do the sessions that write the
   timing views. The two signed-off modes come from ``constraints/LEVEL.sdc`` with
   ``SIGNOFF_MODE`` set to ``func`` or ``shift``.
 
@@ -146,7 +149,7 @@ The macro is 125.172 by 991.440 um (124,100.5 um2), a tall rectangle of about 1:
 north up. The pin map, the bump sites and the drop are given for the macro at R0. A quarter
 turn is not allowed, because the SRAM's bit cells must keep the kit's directions
 (*Archerfish-RTU specification*, section Floorplan). The top routes signals on M2 to M7
-and its supply grid on M1, M2 and M5 to M9, and R35's abstract obstructs M1 to M9 over
+and its supply grid on M1, M2 and M5 to M9, and R38's abstract obstructs M1 to M9 over
 the whole outline, so the core routes nothing over the macro and reaches every pin at
 the edge.
 
@@ -162,7 +165,7 @@ their chains (see Scan chains).
 The pin map at the end of these notes gives every signal pin with its edge, layer and
 position, in order along each edge. ``make pin-map`` writes it from the routed top's DEF,
 and ``make pin-map-check`` fails when the committed map no longer matches the DEF. In
-R35 the check found the map equal to the routed top's DEF, all 3,987 signal pins.
+R38 the check found the map equal to the routed top's DEF, all 3,987 signal pins.
 
 Clocks and budgets
 ==================
@@ -187,7 +190,7 @@ The macro builds its own clock trees from the ``clk`` and ``cfg_clk`` pins, and 
 views contain them. The core's trees should therefore reach ``clk`` and ``cfg_clk`` early
 by the macro's insertion delays, so that the macro's registers are clocked with the
 core's. The insertion delay is the mean clock arrival at the top's own registers,
-measured from the clock pin by the top's sign-off run in R35. The port registers, the
+measured from the clock pin by the top's sign-off run in R38. The port registers, the
 registers on port paths (3,843 on ``clk`` and 42 on ``cfg_clk``), must lie within 5% of
 the period of that mean at every corner, which is 45.45 ps for ``clk`` and 250 ps for
 ``cfg_clk``:
@@ -195,18 +198,18 @@ the period of that mean at every corner, which is 45.45 ps for ``clk`` and 250 p
 ======  ===============  ================  ===============  ================
 corner  ``clk`` delay    farthest from it  ``cfg_clk``      farthest from it
 ======  ===============  ================  ===============  ================
-SS      556.7 ps         26.1 ps           355.6 ps         8.2 ps
-TT      415.1 ps         26.0 ps           283.3 ps         6.3 ps
-FF      333.6 ps         25.1 ps           239.9 ps         5.6 ps
+SS      556.7 ps         26.0 ps           355.8 ps         8.1 ps
+TT      415.1 ps         26.0 ps           283.5 ps         6.2 ps
+FF      333.6 ps         25.1 ps           240.1 ps         5.5 ps
 ======  ===============  ================  ===============  ================
 
 The tiles' registers are excluded from the mean, and the top clocks each tile's pin early
 by the tile's own insertion delay. The specification holds the tiles' clock pins to
 20 ps of each other at SS and FF. The post-route ECO puts delay buffers ahead of the
 early tiles' clock pins to meet it, and on the routed wires sizes them again, or adds
-one at a tile that has none, for the least spread at the worse corner. In R35 its
-estimate on the sign-off wires was 14.86 ps at SS and 12.45 ps at FF
-(``build/rtu_top/final_taps.tsv``), and flat timing measured 14.9 ps at SS and 12.5 ps
+one at a tile that has none, for the least spread at the worse corner. In R38 its
+estimate on the sign-off wires was 14.88 ps at SS and 12.46 ps at FF
+(``build/rtu_top_eco/final_taps.tsv``), and flat timing measured 14.9 ps at SS and 12.6 ps
 at FF.
 
 Port budgets
@@ -251,7 +254,7 @@ needs must come from the wire and logic outside.
 
 Hold at an input port is set mostly by the clock's insertion delay, so the top pads its
 input paths for it. Release 1.1 cut the hold cells that this takes at their causes
-(*Archerfish-RTU specification*, section Timing budgets). R35 routed 12,370 hold cells
+(*Archerfish-RTU specification*, section Timing budgets). R38 routed 12,370 hold cells
 into the top and 1,184 into each tile, against bounds of 17,000 and 1,600, where release
 1.0 (R25) routed about 35,000 into the top. The counts are those of ``make
 routed-hold-cells`` (``build/LEVEL/hold_cells.rpt``), which counts the cells that hold
@@ -269,9 +272,9 @@ own grid out on M6, and the SRAM its supply pins on M4.
 Each rail is fed at bumps on a 50 um square pitch, the two rails offset by 25 um in both
 directions, with a 20 um pad on M9. Under each column of bumps lie 2 um M9 straps of that
 column's rail at a 3 um pitch, eight under the west VDD column and seven under each other
-column in R35, and each pad's feed points lie on six of them. The first VDD bump stands
+column in R38, and each pad's feed points lie on six of them. The first VDD bump stands
 at (12.5, 12.5) um and the first VSS bump at (37.5, 37.5) um from the die's south-west
-corner. In R35 that gives 60 VDD bumps in three columns and 40 VSS bumps in two, 20 rows
+corner. In R38 that gives 60 VDD bumps in three columns and 40 VSS bumps in two, 20 rows
 each. The drop below holds only if the chip's bumps of each rail stand on these sites,
 so the macro must be placed on the core's bump grid with these offsets. A different bump plan needs the drop analysed again with
 its own feed points, which the sign-off configuration takes from the layout's bump list.
@@ -289,11 +292,11 @@ VSS    0.83% (5.81 mV)  clock buffer ``clkbuf_leaf_4__08400_`` in the   0.32% (2
                         west strip at (2.754, 618.84) um
 =====  ===============  ==============================================  ================
 
-The figures are those of the two sign-off runs of R35. VSS, with two columns of bumps
+The figures are those of the two sign-off runs of R38. VSS, with two columns of bumps
 against three, drops further.
 
 The drop is taken at the power of sign-off's workload run, an estimate of 303.5 mW in
-R35. The run plays the testbench's workload (full groups every cycle and one fill
+R38. The run plays the testbench's workload (full groups every cycle and one fill
 cycle in 64) on the final netlist with its extracted wires, at the 909 ps period, in
 functional mode. The configuration's power section names no corner, so the sign-off
 command takes its default, the typical one, which on ASAP7 is TT (0.7 V), and the drop
@@ -322,8 +325,9 @@ To start the unit:
    enough: the project's four-state check holds each reset for one edge and requires
    every output to be known after core edge 5 (``res_valid``), core edge 7 (the result
    data) and configuration edge 3 (``reg_ack`` and ``reg_rdata``), the limits set in its
-   testbench. In R35 it passed on the RTL and on the routed top, with both reset
-   lengths (``build/checks/four_state*/simulation_*.log``).
+   testbench. In R38 it passed on the patched RTL and on the ECO'd routed top, with both
+   reset lengths, and with no order between the one-edge resets
+   (``build/checks_eco/four_state*/simulation_*.log``).
 #. Release the resets in either order, with any overlap (release 1.3). After ``rst_n``
    is sampled high at core edge ``k``, a group or fill is accepted from edge ``k + 4``.
    After ``cfg_rst_n`` is sampled high at configuration edge ``k``, a request is served
@@ -337,7 +341,7 @@ is the first configuration edge that samples ``cfg_rst_n`` low. Release 1.3 lift
 a change to the register port's forward flag, made as a functional ECO on release 1.2's
 routed top (interface description, section Resets; specification, section Resets).
 
-The testbench, whose every run passed in R35's sign-off, holds both resets for 12 core
+The testbench, whose every run passed in R38's sign-off, holds both resets for 12 core
 cycles, releases ``cfg_rst_n`` at a falling edge of ``cfg_clk`` and ``rst_n`` two core
 cycles later, and waits 8 core and 3 configuration cycles before the first access. These
 are settings of the testbench, not measured figures.
@@ -345,7 +349,7 @@ are settings of the testbench, not measured figures.
 To test the unit through its scan chains:
 
 #. With both resets released, stop traffic and let the core run idle until the last
-   group has returned, 12 core cycles after it was accepted (the latency in R35's
+   group has returned, 12 core cycles after it was accepted (the latency in R38's
    sign-off run of the top).
 #. With the clocks stopped or at the shift period, set ``test_mode`` to 1 and then
    ``scan_en`` to 1. Both get no time outside the macro, so they change only between
@@ -373,7 +377,7 @@ lockup latches. There are 34 chains (``2*LANES+2``). Once the clock tree is buil
 flow orders each chain again by clock leaf, keeping its registers, its first link, its
 last register and any link routed as a repeater chain. The order of the routed netlist is written as the chain map
 ``build/LEVEL/scan_chains_cts.tsv``, which is not in the hand-off folder. The lengths
-below are counted from the chain maps of the routed top and tile of R35, and they add up
+below are counted from the chain maps of the routed top and tile of R38, and they add up
 to the scan registers in the routed netlists (7,730 in the top and 3,054 in each tile).
 
 ========  =========  =====================================  ==========  ================  ===================
@@ -401,7 +405,7 @@ chain, the register at position ``p`` (counted from 1 at ``scan_in``) loads the 
 bit inverted when ``p`` is even, and a value that it captures passes ``L - p + 1``
 inversions on its way out of a chain of ``L`` registers, where a tile's chain counts as
 its own registers. The project's scan flush of the routed netlists shifts a marker and a
-pattern through every chain and expects this polarity. In R35 it passed on all 34
+pattern through every chain and expects this polarity. In R38 it passed on all 34
 chains of the top and both of the tile, with the lengths of the chain maps.
 That flush is the only scan test simulated so far. No test patterns have been generated
 and no fault coverage measured.

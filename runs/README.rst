@@ -58,6 +58,8 @@ R35    both       sign-off         +16 / +14  0          +10    none      0     
                                                                                  (top)      (top)
 R36    rtu_top    ECO, sign-off    +15.6      0          +10    none      0      5,758      38,112   (9ac5b2e), `R36`_
 R37    rtu_top    ECO, route       +15.6      0          +10    none      0      5,758      38,112   9ac5b2e, `R36`_
+R38    both       sign-off         +16 / +14  0          +10    none      0      5,758      38,112   fc7b3b4, `R38`_
+                                                                                 (top)      (top)
 =====  =========  ===============  =========  =========  =====  ========  =====  =========  =======  =========================
 
 Hold cells by run, counted by ``scripts/hold_cells.py`` in the routed DEF (R27 and R28
@@ -83,6 +85,7 @@ R34    12,370           1,184            R32's routed top, ECO with the tap spre
 R35    12,370           1,184            release 1.2, ``make signoff``; 12,089 and
                                          1,054 of them HB3xp67
 R36    12,370           1,184            release 1.3's ECO, the same hold cells
+R38    12,370           1,184            release 1.3, ``make signoff``
 =====  ===============  ===============  =============================================
 
 Function runs, by the sign-off command on the RTL (F01 to F04) and by the project's own
@@ -127,6 +130,7 @@ F06    bench, coverage, mutants (tile);     tile bench catches survivor 92 (cont
 .. _R32: R32_tile_views.rst
 .. _R35: R35_release_1_2.rst
 .. _R36: R36_functional_eco.rst
+.. _R38: R38_release_1_3.rst
 .. _F02: F02_mutants.rst
 .. _F04: F04_mutants.rst
 .. _F06: F06_mutant_survivors.rst

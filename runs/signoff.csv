@@ -55,4 +55,4 @@ rtu_top-eco,power_mw,303.454
 rtu_top-eco,setup_slack_ns,0.015643
 rtu_top-eco,synth_cells,17439
 rtu_top-eco,timed_endpoints,41942
-rtu_top-eco,wire_length_um,400565
+rtu_top-eco,wire_length_um,400566
