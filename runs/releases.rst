@@ -81,7 +81,7 @@ the ECO'd top (30, ``frozen`` among them), and every project check passed on the
 top. The ECO added 3 cells, moved none and rerouted 22 nets; setup, hold, power and drop
 are within 0.2 ps and 0.1 mW of release 1.2's. CI (``.ci/run`` with an empty HOME) passed
 in 15 minutes on commit 759840c, which differs from fc7b3b4 only in the ``signoff``
-target's prerequisites. The record of R38 is `R38 <R38_release_1_3.rst>`__, with
+target's prerequisites, and again on 8d3b93a, which adds only the release's records. The record of R38 is `R38 <R38_release_1_3.rst>`__, with
 excerpts in ``runs/reports/*_R38.txt``.
 
 Release 1.2

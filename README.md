@@ -86,8 +86,8 @@ Open, with their figures in `signoff/pending` where a limit is involved:
 * Release 1.3: commit fc7b3b4, run R38 ([record](runs/R38_release_1_3.rst)). A
   functional ECO on release 1.2's routed top lets the two resets be released in either
   order at power-up; the ECO's own sign-off and every project check pass on it. CI
-  passed in 15 minutes on 759840c, which differs only in the `signoff` target's
-  prerequisites.
+  (`.ci/run` with an empty HOME, fresh clone) passed in 15 minutes on 8d3b93a, which adds
+  only the release's records to fc7b3b4.
 * Release 1.2: commit b807635, run R35 ([record](runs/R35_release_1_2.rst)).
 * Release 1.1: commit 7ff46d6, run R31 ([record](runs/R31_release_1_1.rst)).
 * Release 1.0: commit 159fa14, run R25 ([record](runs/R25_release_1_0.rst)).
