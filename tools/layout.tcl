@@ -54,15 +54,49 @@ proc repair_timing_in_place {args} {
 }
 
 # Clock tree within a skew and a slew bound, with no copies of the clock
-# gates
-proc build_clock_tree {root buffers max_skew max_slew} {
+# gates, on the clocks' sources or on the given nets alone
+proc build_clock_tree {root buffers max_skew max_slew {nets {}}} {
+  set options [expr {[llength $nets] ? [list -clk_nets $nets] : {}}]
   clock_tree_synthesis -root_buf $root -buf_list $buffers \
-    -max_skew $max_skew -max_slew $max_slew -no_gate_clones
+    -max_skew $max_skew -max_slew $max_slew -no_gate_clones {*}$options
 }
 
 # routing
 proc keep_nets_on_layers {layers nets} {
   set_net_routing -layers $layers $nets
+}
+
+# Layer requests of the nets, as rows of name, layers and verdict (met or
+# off_layers), from the router's report. Nets with a length request are
+# left out.
+proc net_layer_requests {} {
+  utl::redirectStringBegin
+  report_net_routing
+  set text [utl::redirectStringEnd]
+  set requests {}
+  set total -1
+  foreach line [split [string trim $text] \n] {
+    if {[string match "net layers *" $line]} {
+      continue
+    }
+    if {[regexp {^\d+ of (\d+) nets miss\.$} $line -> total]} {
+      continue
+    }
+    if {![regexp {^(\S+) (\S+) \S+ \S+ (\S+) (\S+) (\S+) (\S+)$} $line -> name layers least greatest group verdict]} {
+      error "unread line of the net routing report: $line"
+    }
+    if {$least eq "-" && $greatest eq "-" && $group eq "-"} {
+      lappend requests [list $name $layers $verdict]
+    }
+  }
+  if {$total < 0} {
+    error "the net routing report gives no total"
+  }
+  return $requests
+}
+
+proc release_nets_from_layers {names} {
+  set_net_routing -reset $names
 }
 
 proc read_extraction_rules {file} {

@@ -25,6 +25,10 @@ SIMULATE_THREADS = --threads $(1) --build-threads $(1)
 # gate-level simulation with the kit's cell models, at zero delay
 SIMULATE_NETLIST = -nospecify
 
+# every register of a module's instances starts at a known value:
+# $(1) 0, 1 or random:SEED, $(2) module
+SIMULATE_TWO_STATE = --two-state=$(1) --two-state-module $(2)
+
 comma := ,
 space := $(subst ,, )
 
