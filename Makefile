@@ -6,11 +6,9 @@ SDC_HELPERS  ?= /opt/signoff
 PYTHON       ?= python3
 OPENROAD     ?= openroad
 
-# The routed top and the RTL that the project checks read: release 1.3's
-# ECO'd top and its patched RTL (SIGNED_TOP=build/rtu_top SIGNED_RTL=rtl for
-# release 1.2's)
-SIGNED_TOP ?= build/rtu_top_eco
-SIGNED_RTL ?= build/rtu_top_eco/rtl
+# The routed top and the RTL that the project checks read
+SIGNED_TOP ?= build/rtu_top
+SIGNED_RTL ?= rtl
 
 include tools/tools.mk
 include checks.mk
@@ -190,7 +188,7 @@ $(TOP)/place.odb: $(TOP)/floorplan.odb \
 	$(TOP_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/place.tcl,$(TOP_THREADS),$(TOP)/place.log)
 
 $(TOP)/cts.odb: $(TOP)/place.odb \
-    $(call sums,$(TOP),$(TOP_SCRIPTS) flow/rtu_top/clock.tcl flow/stages/cts.tcl constraints/rtu_top.sdc)
+    $(call sums,$(TOP),$(TOP_SCRIPTS) flow/rtu_top/clock.tcl flow/taps.tcl flow/stages/cts.tcl constraints/rtu_top.sdc)
 	$(TOP_LAYOUT_ENV) $(call LAYOUT_COMMAND,flow/stages/cts.tcl,$(TOP_THREADS),$(TOP)/cts.log)
 
 $(TOP)/grt.odb: $(TOP)/cts.odb \
@@ -210,8 +208,6 @@ $(TOP)/eco.odb: $(TOP)/route.odb \
 $(TOP)/final.gds: $(TOP)/eco.odb \
     $(call sums,$(TOP),$(TOP_SCRIPTS) flow/eco.tcl flow/extract.tcl flow/taps.tcl flow/stages/final.tcl constraints/rtu_top.sdc)
 	$(TOP_LAYOUT_ENV) OPENROAD=$(OPENROAD) $(call LAYOUT_COMMAND,flow/stages/final.tcl,$(TOP_THREADS),$(TOP)/final.log)
-
-include eco/eco.mk
 
 top-image: $(TOP)/place.png $(TOP)/place_band.png
 
@@ -243,14 +239,12 @@ ci-floorplan-check: $(TILE)/place.odb $(TOP)/place.odb
 ci-model:
 	$(PYTHON) -m unittest model/test_rtu_model.py
 
-# The testbench on the RTL, its coverage and mutants, by the sign-off command,
-# and on release 1.3's patched RTL
+# The testbench on the RTL, its coverage and mutants, by the sign-off command
 CI_OUT := build/ci
-ci-function: $(ECO)/design.json
+ci-function:
 	signoff lock
 	signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/rtu_top
 	signoff run signoff/rtu_tile.toml --only lock,design,bench -j 8 --out $(CI_OUT)/rtu_tile
-	signoff run signoff/rtu_top_eco.toml --only lock,design,bench -j 8 --out $(CI_OUT)/rtu_top_eco
 
 # Constraints and taps of each placed level, before routing
 ci-early: $(TILE)/place.odb $(TOP)/place.odb
@@ -283,8 +277,7 @@ $(TOP)/views/rtu_top.lef: $(TOP)/final.gds $(call sums,$(TOP),$(TOP_SCRIPTS) flo
 	done
 
 # Hand-off: each level's GDS, abstract, timing views, netlist, parasitics and
-# constraints as read by the final stage, in one folder a level. The top is
-# the signed-off one, release 1.3's ECO'd top unless SIGNED_TOP names another.
+# constraints as read by the final stage, in one folder a level
 HANDOFF := build/handoff
 
 handoff: tile-views $(SIGNED_TOP)/views/rtu_top.lef
@@ -299,30 +292,25 @@ handoff: tile-views $(SIGNED_TOP)/views/rtu_top.lef
 	done
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 
-# Sign-off: every level from its sources to GDS, release 1.2's top and the
-# ECO on it, the whole sign-off run of the tile and of the ECO'd top, then
-# the project's own checks on the ECO'd top. All of them run, and the target
-# fails if any of them failed.
+# Sign-off: both levels from their sources to GDS and views, the whole
+# sign-off run of each, then the project's own checks. All of them run, and
+# the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := 8
 PROJECT_CHECKS := routed-fanout routed-balance routed-slvt routed-hold-cells routed-floorplan-check four-state \
-  four-state-routed four-state-powerup-order scan-flush-routed flat-timing perf-check perf-check-routed \
-  pin-map-check handoff-views-check mutant-proofs
+  four-state-routed four-state-powerup-order powerup-request scan-flush-routed flat-timing perf-check \
+  perf-check-routed pin-map-check handoff-views-check mutant-proofs
 
-signoff: tile-views top-final eco-views $(ECO)/design.json $(ECO)/synth/rtu_top.v tile-final-image eco-final-image
+signoff: tile-views top-views tile-final-image top-final-image
 	@failed=""; \
 	$(MAKE) --no-print-directory bump-sources-check || failed="$$failed bump-sources-check"; \
 	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rtu_tile || failed="$$failed signoff:rtu_tile"; \
-	signoff run signoff/rtu_top_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rtu_top_eco || failed="$$failed signoff:rtu_top_eco"; \
+	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rtu_top || failed="$$failed signoff:rtu_top"; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every sign-off run and project check passed"
-
-# Release 1.2's top: its own sign-off run and its four-state power-up miss
-signoff-release-1.2: tile-views top-final
-	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rtu_top
 
 # Feed points of the top's drop analysis, one set for each bump, written
 # from the floorplan's bump sites into a file that the sign-off
@@ -406,7 +394,7 @@ routed-floorplan-check: $(TILE)/final.gds $(SIGNED_TOP)/final.gds
 	  top_status=$$?; tail -1 $(SIGNED_TOP)/floorplan_final.rpt; \
 	  exit $$(( status > top_status ? status : top_status ))
 
-.PHONY: tile-final-image top-final-image top-views handoff signoff signoff-release-1.2 routed-floorplan-check routed-fanout \
+.PHONY: tile-final-image top-final-image top-views handoff signoff routed-floorplan-check routed-fanout \
   routed-balance routed-slvt routed-hold-cells
 
 # Hold of a stage as sign-off reads it, one corner and mode a session, for

@@ -1,5 +1,6 @@
 # Project checks by simulation: the top's RTL and routed netlist from an
-# all-X start, and a scan flush of each placed netlist
+# all-X start, the RTL's power-up with a register request raised, and a scan
+# flush of each placed netlist
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -9,8 +10,8 @@ CHECKS        := build/checks
 CHECK_THREADS := 4
 
 # Results on the routed top go to a folder of its own, named by the top's
-# folder: build/checks for build/rtu_top and build/checks_eco for
-# build/rtu_top_eco. The same suffix marks the flat timing, performance and
+# folder: build/checks for build/rtu_top, build/checks_NAME for
+# build/rtu_top_NAME. The same suffix marks the flat timing, performance and
 # hand-off view results. The kit's copies and the tile's own results stay in
 # build/checks.
 signed_suffix     = $(patsubst _rtu_top%,%,_$(notdir $(1)))
@@ -18,7 +19,7 @@ SIGNED_SUFFIX    := $(call signed_suffix,$(SIGNED_TOP))
 SIGNED_CHECKS    := $(CHECKS)$(SIGNED_SUFFIX)
 SIGNED_RTL_FILES := $(patsubst rtl/%,$(SIGNED_RTL)/%,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: four-state four-state-routed four-state-powerup-order scan-flush-tile scan-flush-top scan-flush-routed
+.PHONY: four-state four-state-routed four-state-powerup-order powerup-request scan-flush-tile scan-flush-top scan-flush-routed
 
 # The kit's models are of the RVT cells, which the design uses for hold
 # alone, and of LVT and SLVT through renamed copies made at run time.
@@ -55,9 +56,8 @@ four-state-routed: $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R)
 	  tb/four_state_tb.sv tb/models/fakeram_256x128.v $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R) $(ROUTED_NETLISTS)
 
 # The one-edge power-up with no order between the resets, on the routed top
-# alone (the RTL run does not see the hazard). Release 1.3's ECO'd top
-# passes it; release 1.2's top (SIGNED_TOP=build/rtu_top) fails it, a listed
-# miss of that release and the check's bad input.
+# alone (the RTL run does not see the hazard). Release 1.2's top failed it
+# (R38), a listed miss of that release and the check's bad input.
 FOUR_STATE_POWERUP := $(SIGNED_CHECKS)/four_state_powerup_order
 
 four-state-powerup-order: $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R)
@@ -65,6 +65,18 @@ four-state-powerup-order: $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R)
 	  --run "powerup_order=+reset_edges=1 +powerup=unordered" --timeout 600 \
 	  --simulate "$(call SIMULATE_COMMAND,$(FOUR_STATE_POWERUP)/files.f,four_state_tb,1) $(call SIMULATE_THREADS,$(CHECK_THREADS)) $(SIMULATE_NETLIST)" \
 	  tb/four_state_tb.sv tb/models/fakeram_256x128.v $(CHECK_KIT_L) $(CHECK_KIT_SL) $(CHECK_KIT_R) $(ROUTED_NETLISTS)
+
+# Two-state power-up of the RTL with a register request raised from the
+# start and a one-edge configuration reset (design review, CR-12). Every
+# case is a run of its own, at most CHECK_THREADS at once with one thread
+# each, and each start (0, 1 or a random seed) goes in for {start}.
+POWERUP_REQUEST := $(SIGNED_CHECKS)/powerup_request
+
+powerup-request: $(CHECK_KIT_L) $(SIGNED_RTL_FILES)
+	$(PYTHON) tests/review/powerup_request_check.py --out $(POWERUP_REQUEST) --jobs $(CHECK_THREADS) --timeout 120 \
+	  --simulate "$(call SIMULATE_COMMAND,$(POWERUP_REQUEST)/files.f,powerup_request_tb,1) $(call SIMULATE_THREADS,1)" \
+	  --start-options="$(call SIMULATE_TWO_STATE,{start},rtu_top)" \
+	  tests/review/powerup_request_tb.sv tb/models/fakeram_256x128.v $(SIGNED_RTL_FILES) $(CHECK_KIT_L)
 
 # scan flush of the placed netlists, or with SCAN_STAGE=final of the routed
 # ones, the top with the tile's own netlist

@@ -5,9 +5,8 @@ PYTHON ?= python3
 
 PERF := build/perf$(SIGNED_SUFFIX)
 
-# The top's sign-off configuration is named after its folder
-# (signoff/rtu_top_eco.toml for build/rtu_top_eco), and its design file lies
-# beside its RTL.
+# The top's sign-off configuration is named after its folder, and its
+# design file lies beside its RTL.
 PERF_CONFIG ?= signoff/$(notdir $(SIGNED_TOP)).toml
 PERF_DESIGN := $(patsubst %rtl,%design.json,$(SIGNED_RTL))
 

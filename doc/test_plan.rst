@@ -280,9 +280,16 @@ Release 1.3 changes the way the design reads the flag (specification, section Re
 the ``cfg_rst_n`` pin clears it at every edge that samples the pin low, and the flag's
 copy to the core passes an AND gate with the pin. The bench is unchanged, and its
 ``powerup_order`` run is the test of the change. It passes on the ECO'd routed top with
-no failure after any of the four resets, and still fails on release 1.2's. The case in
-which ``reg_req`` is already raised during a one-edge power-up reset is not simulated
-(design review, CR-12).
+no failure after any of the four resets, and still fails on release 1.2's. From release
+1.4 the change is part of the RTL, and the run passes on the routed top.
+
+The case in which ``reg_req`` is already raised during a one-edge power-up reset (design
+review, CR-12) has a bench of its own, ``tests/review/powerup_request_tb.sv``, run by
+``make powerup-request``. It runs the RTL in two states, with the request held from time
+0 and every power-up value of the configuration reset synchronizer, the forward flag and
+the synchronizers between the domains, and passes a run only if the core performs the
+request once after the reset, or once before it and again after it, and nothing else. A
+copy of the RTL without the pin's term fails it (R40).
 
 What the check does not cover: test mode and scan shift (``test_mode`` and ``scan_en`` stay
 at 0), ``scan_out``, any timing (the cell models run at zero delay), internal state that does

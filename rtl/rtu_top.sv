@@ -207,6 +207,7 @@ module rtu_top #(
   rtu_reg_port u_reg_port (
     .cfg_clk       (cfg_clk),
     .cfg_rst_n     (cfg_sync_rst_n),
+    .cfg_pin_rst_n (cfg_rst_n),
     .scan_en       (scan_en),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
@@ -214,7 +215,7 @@ module rtu_top #(
     .reg_wdata     (reg_wdata[1:0]),
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
-    .forward       (forward),
+    .core_forward  (forward),
     .request_write (request_write),
     .request_addr  (request_addr),
     .request_wdata (request_wdata),

@@ -12,7 +12,7 @@ from floorplan_check import InputError, Lef, area as cell_area, unescape
 # Most hold cells per level
 BOUNDS = {
     "rtu_tile": 1600,  # release 1.1 goal, with hold met at its causes instead of by buffers
-    "rtu_top": 17000,  # release 1.1 goal, with hold met at its causes instead of by buffers
+    "rtu_top": 10500,  # release 1.4 goal: less insertion delay at the input ports (12,370 in release 1.3)
 }
 
 # Hold repair names every cell that it adds hold<N>, and resizing keeps the name

@@ -70,6 +70,19 @@ scheme = "qualified"
 from = ["u_reg_file.core_rdata"]
 reason = "the core holds its read data until the next request, and reg_rdata takes it only when the synchronized acknowledge is seen"
 
+# The configuration reset pin also clears the forward flag at every edge
+# that samples it low. At the pin's release the flag's next state is 0
+# whichever way the pin is seen, because the synchronized reset still holds
+# new requests off; at its fall the flag may resolve either way and is
+# cleared at the next edge, while the core's copy of the flag is already
+# held at 0 by the same pin.
+[[crossing]]
+scheme = "other"
+from = ["cfg_rst_n"]
+to = ["u_reg_port.forward"]
+modes = ["func"]
+reason = "the configuration reset pin clears the forward flag directly; its release cannot change the flag, since the synchronized reset still holds requests off, and its fall clears the flag within an edge while the core's copy is held at 0"
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -99,16 +112,29 @@ lib = { slow = "build/rtu_tile/views/rtu_tile_ss.lib", typical = "build/rtu_tile
 figure = "die_area_um2"
 max = 124101
 
-# Release 1.1 takes hold cells out at their causes. Release 1.0 spent 40% of
-# the top's own cell area (2,945 of 7,321 um2) and 11.7 of its 36.8 mW on
-# them, so the top's area and the block's power at TT come down with them.
+# Release 1.4 builds the clk distribution by script (specification,
+# Clocking). Its derivation puts the top's registers' mean clock arrival at
+# about 416 ps at SS, against 557 ps with the builder's tree in release 1.3
+# (R38). The bound leaves room for the wide wires' capacitance, which the
+# derivation did not count (design review, CR-27).
 [[goal]]
-figure = "cell_area_um2"
-max = 6000
+figure = "clock_arrival_clk_func_SS_ns"
+max = 0.450
+
+# The clock's buffers and gates may take no more than the builder's tree
+# took in release 1.3 (R38), nor may the block's power at TT or the top's
+# own cell area: the distribution replaces cells, it does not add them.
+[[goal]]
+figure = "clock_power_mw"
+max = 4.97
 
 [[goal]]
 figure = "power_mw"
-max = 320
+max = 303.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5522.8
 
 # power from the workload run
 [power]
