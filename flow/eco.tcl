@@ -256,10 +256,64 @@ proc touched_nets {snapshot} {
   return [lmap name [dict keys $names] {$block findNet $name}]
 }
 
+# Lengths of the signal nets' wires, by net name
+proc wire_lengths {} {
+  set lengths {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      dict set lengths [$net getName] [$wire getLength]
+    }
+  }
+  return $lengths
+}
+
+# The router routes every net that misses its layer request again at each
+# call, even with its wires whole, and the nets beside it make way. A route
+# of release 1.2's top with no edit moved 41 nets (R37), 37 of them with a
+# request, and none once the requests of the 968 nets that miss were
+# withheld (R39). Such requests are withheld for the route, but for nets whose
+# wires the global route cut, since those are routed again anyway. Returns
+# them as a dict of layers to net names.
+proc withhold_layer_requests {lengths} {
+  set block [ord::get_db_block]
+  set withheld {}
+  foreach request [net_layer_requests] {
+    lassign $request name layers verdict
+    set net [$block findNet $name]
+    if {$verdict ne "off_layers" || $net eq "NULL" || ![dict exists $lengths $name]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$wire getLength] == [dict get $lengths $name]} {
+      dict lappend withheld $layers $name
+    }
+  }
+  set names [concat {*}[dict values $withheld]]
+  if {[llength $names]} {
+    release_nets_from_layers $names
+  }
+  puts "eco: layer requests of [llength $names] nets withheld from the route"
+  return $withheld
+}
+
+proc restore_layer_requests {withheld} {
+  set before [llength [net_layer_requests]]
+  dict for {layers names} $withheld {
+    keep_nets_on_layers $layers $names
+  }
+  set restored [expr {[llength [net_layer_requests]] - $before}]
+  set names [llength [concat {*}[dict values $withheld]]]
+  if {$restored != $names} {
+    error "$restored of $names withheld layer requests restored"
+  }
+}
+
 # The changes since the snapshot routed: the legal rows for changed cells,
 # the touched nets' wires destroyed and routed again from the updated
-# guides, fill and supplies. Ends the incremental global route that the
-# caller started. Returns the routing markers left.
+# guides, fill and supplies, with the layer requests that untouched nets
+# miss withheld. Ends the incremental global route that the caller started.
+# Returns the routing markers left.
 proc route_changes {snapshot fill_cells drc_report args} {
   legalize_changed_cells $snapshot
   set touched [touched_nets $snapshot]
@@ -271,11 +325,14 @@ proc route_changes {snapshot fill_cells drc_report args} {
   puts "eco: [llength $touched] nets routed again"
   filler_placement $fill_cells
   global_connect
+  set lengths [wire_lengths]
   global_route -end_incremental {*}$args
+  set withheld [withhold_layer_requests $lengths]
   if {[llength $touched]} {
     detailed_route -output_drc $drc_report -verbose 1
   }
   set markers [mend_route_markers]
+  restore_layer_requests $withheld
   puts "eco: $markers markers left"
   return $markers
 }
