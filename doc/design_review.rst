@@ -11,7 +11,9 @@ trees and the port-register schedule), added CR-1 to CR-10. CR-11 was found by a
 simulation run, not by a reading. Release 1.3's change to the register port's reset
 was read in the same way before its patch was written, from the requirements and the
 changed sections of the specification and the interface description alone, which gave
-CR-12 to CR-23. Each row
+CR-12 to CR-23. Release 1.4's clock distribution was read the same way, from the
+requirements and the new Clocking section alone, before its script was written, which
+gave CR-24 to CR-39. Each row
 gives the failing case, its severity, what was changed, and the test or run that covers
 it. Bench runs are named by their plusargs (``test=arith``), model tests by their class.
 
@@ -270,9 +272,11 @@ it. Bench runs are named by their plusargs (``test=arith``), model tests by thei
        requires ``reg_req`` to be 0, or a request held stable, from power-up on, and
        states that a request raised before the configuration reset takes effect may be
        performed before it and again after it ends.
-     - not simulated: the four-state bench keeps ``reg_req`` low at power-up, and a
-       four-state run of this case shows the unknowns that silicon resolves to one of
-       the two stated outcomes
+     - ``make powerup-request``, two-state runs of the RTL with the request held from
+       power-up, the synchronizers and the flag at every power-up value: 2008 of 2008
+       runs pass, each with one of the two stated outcomes. It fails on a copy of the RTL
+       without the pin's term. In 462 runs ``reg_ack`` rises on the acknowledge of the
+       access made before the reset, after the core has performed the repeat (R40).
    * - CR-13
      - After power-up, a one-edge ``cfg_rst_n`` pulse while a request is raised: the flag
        is cleared at edge k, set again at k+1 (the synchronized reset is still high) and
@@ -355,3 +359,117 @@ it. Bench runs are named by their plusargs (``test=arith``), model tests by thei
      - The duty is stated at the ports (CR-12). The flag stays named, as the reason for
        the rule.
      - none (wording)
+   * - CR-24
+     - Output ports: with the egress registers clocked at the tiles' mean (about 416 ps at
+       SS), a ``res_*`` output whose 45% budget counts from the clock edge at the pin
+       would miss setup by 37 to 127 ps.
+     - high
+     - No change. Every port budget counts from the edge at the register nearest the
+       mean clock arrival (Timing budgets; integration notes, Clocks and budgets), so the
+       insertion delay is handed to the integrator and not spent on the path.
+     - sign-off ``slack`` and the port window of ``rtu_top``
+   * - CR-25
+     - Polarity of the east tree: fed from the west root's output, its six inverters would
+       give the egress registers an inverted clock.
+     - high
+     - The east chain is fed from the pin's BUFx16f, ahead of the west roots, so every
+       branch has six inverters: taps, the SRAM's tap (five on the pair net and its own),
+       the east taps, and the leaf trees below them, which hold buffers only. The
+       specification states the counts.
+     - sign-off ``clocks`` and ``slack`` (a half-cycle path would fail setup by about
+       450 ps)
+   * - CR-26
+     - The east, band and north chains are set at the clock tree stage, on the
+       placement's wire estimates and at SS only, and a buffer chain scales from SS to FF
+       by about 0.47 where the tile's tree scales by 0.6, so the groups can sit 20 ps
+       apart at FF. The post-route ECO moves only the tiles' pins.
+     - high
+     - The post-route ECO adds to each chain on the extracted wires until its group
+       meets the tiles' registers again at SS (R41 had the band and the east strip 40 to
+       50 ps early). The chains are tuned at SS alone; the gap at FF is left to the 45 ps
+       window, and a chain is never shortened.
+     - sign-off's port window at SS, TT and FF, and the flat timing
+   * - CR-27
+     - The derivation used a 0.16 um wire with the capacitance of a 0.032 um one. At 1.3
+       to 2 times that capacitance the taps come 23 to 81 ps later at SS, and the port
+       registers' mean 439 to 497 ps.
+     - medium
+     - The measured arrivals of every run are recorded beside the derivation, and the
+       goal is judged by sign-off's own figure.
+     - sign-off ``clock_arrival_clk_func_SS_ns`` (goal at most 450 ps)
+   * - CR-28
+     - Tap loads differ: the SRAM's tap sits on one pair net, and the band's and north
+       band's leaf buffers on taps 7 and 0, which puts those taps up to 20 ps late at SS.
+     - medium
+     - The post-route ECO brings every tile to the latest one on extracted wires, as
+       before; the band's and the north band's leaves are fed through one BUFx4 each.
+     - the ECO's tap report and flat timing's tap-to-tap figure (at most 20 ps)
+   * - CR-29
+     - A delay buffer put ahead of a tile's pin by the ECO delays the tile and not its
+       lane's ingress registers on the same tap, so ingress-to-tile hold at FF loses that
+       buffer's delay.
+     - medium
+     - Unchanged from release 1.3: the ECO repairs hold after placing the buffers, on the
+       extracted wires.
+     - sign-off ``slack`` (hold) and the hold-cell count
+   * - CR-30
+     - Leaf trees padded to the tile's insertion with buffers do not track the tile across
+       corners, so ingress registers sit about 20 ps early against their tile at FF.
+     - medium
+     - The builder balances at SS, where setup is tight. Hold at FF is repaired.
+     - sign-off ``slack`` (hold at FF) and the hold-cell count
+   * - CR-31
+     - OCV on the unshared clock paths (the band to the tiles shares only the root) costs
+       up to 37 ps of setup at SS on the broadcast, which no budget names.
+     - medium
+     - Unchanged in kind from the builder's tree, whose band and tiles also shared only
+       the root. Sign-off times with the common path's pessimism removed.
+     - sign-off ``slack`` and the flat timing
+   * - CR-32
+     - The SRAM has a typical view only, and the 10% derate understates its delays at SS
+       by about a third, on the paths that gain from its early clock.
+     - medium
+     - Unchanged: the SRAM is clocked as in release 1.3, with the tiles' pins. Listed.
+     - none: the kit has no slow or fast SRAM view
+   * - CR-33
+     - Scan stitches between taps fail hold at FF without lockup latches.
+     - medium
+     - A chain stays on one clock and, but for chain 32, on one tap: chain ``2i`` runs
+       through tile ``i`` and lane ``i``'s ingress, on tap ``i``. Chain 32 runs from the
+       north band into the middle band.
+     - sign-off ``slack`` in ``shift`` (hold at FF) and the scan flush
+   * - CR-34
+     - The wide M7 spine must share the west strip with the M7 straps and the M8 stacks.
+     - medium
+     - The router places the wide wires against the straps as it does the other nets.
+     - sign-off ``drc`` and the router's violation count
+   * - CR-35
+     - The big inverters' IR drop and electromigration are not checked.
+     - medium
+     - IR drop is judged by sign-off with the clock switching. No tool here checks
+       electromigration, and the kit gives no current limits. Listed.
+     - sign-off ``ir_drop``; electromigration: none
+   * - CR-36
+     - A lane count that is not a power of two per half breaks the binary tree.
+     - medium
+     - The script computes every position from the tiles it finds and stops on a half
+       whose tile count is not a power of two.
+     - the clock tree stage (an error)
+   * - CR-37
+     - Clock gates below the taps are clocked ahead of their registers, which costs their
+       enables 87 to 107 ps.
+     - low
+     - Each gate is put on the node of its tap's tree that brings its registers to the
+       tile's time, and the gates' enable checks are timed at sign-off.
+     - sign-off ``slack``
+   * - CR-38
+     - ``cfg_clk`` is not planned.
+     - low
+     - It keeps the builder's tree from its pin on the north edge, and its chain stays on
+       its own clock.
+     - sign-off ``clocks`` and ``crossings``
+   * - CR-39
+     - Duty cycle through six inverters: the high phase grows by 12 to 19 ps at SS.
+     - low
+     - No falling-edge element is clocked by ``clk`` in functional mode.
+     - sign-off's pulse-width check

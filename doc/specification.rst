@@ -311,31 +311,87 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps. Cells and nets carry a 5% 
 derate early and late, and the SRAM, which has only a typical view, 10%. Setup and hold
 are met at SS and FF with maximum and minimum RC. Power is taken at TT.
 
-``clk`` enters at the middle of the west edge. A balanced binary tree runs north and
-south along the west strip from a root buffer in the middle band, with its branch points
-at the midpoints of their segments, so every tap has the same wire and buffers from the
-root. Each tap feeds one tile's clock pin and that lane's west-strip registers. The
-egress registers in the east strip are fed by a second balanced tree along the east
-strip, reached from the root through the middle band and matched to the west taps,
-because M7 runs north to south and no signal layer crosses a tile from west to east. The
-top drives each tile's clock pin early by the tile's insertion delay, so the top's and the
-tile's registers meet at the same arrival. Tap-to-tap skew is held to 20 ps at SS and FF,
-and the port registers to 45 ps (5% of the period) around the mean.
+``clk`` enters at the middle of the west edge. The top's tree is built by a script
+(``flow/rtu_top/clock.tcl``) in two parts: a distribution from the pin to one tap for each
+tile, whose cells the script places and whose wires it keeps on M6 and M7, and leaf trees
+below the taps, which the layout tool's builder makes. Each tap drives its tile's clock
+pin and the leaf net of its lane's west-strip registers. The builder is given the tile's
+insertion delay from the tile's timing view and balances the leaf registers against the
+tile's own registers, so the ingress ranks are clocked with the tile that they feed.
 
-That structure is not what the flow builds. The flow builds the tree with the layout
-tool's builder, with the tiles' clock pins as sinks whose insertion delay comes from the
-tile's timing view, and keeps the nets into the tiles' pins from repair. The post-route
-ECO then balances the taps: on the wires extracted as sign-off extracts them, it takes
-each tile's registers as the arrival at its clock pin plus the tile view's own tree path
+The distribution is a binary tree of inverters in the west strip. A BUFx16f beside the
+pin drives a root for each half, north and south of eight tiles, at the middle of the
+band. Each half has a repeater halfway (134.5 um from the root), a branch point at the half's
+middle (269 um), branch points at the middles of its two quarters (112.3 um further) and
+of each pair of tiles (56.2 um further), and the taps 28.1 um from those, at the height of
+each tile's clock pin. Every tap therefore has the same wire and cells from the root. The
+six levels are inverters (INVx13, and INVx8 at the tap), an even count, so the taps see
+``clk`` true. An inverter drives its wire with about two
+thirds of a buffer's delay at SS, and at six levels that is 40 to 60 ps less than buffers
+would take. The roots', the repeaters' and the half-branches' nets are routed as 0.16 um
+wide wires on M7 (M7's second width), which divides their resistance by five.
+
+Expected arrivals, from the kit's Liberty tables and the platform's wire values, with an
+Elmore delay for each wire and 20 ps of input slew at the root:
+
+=========================  ============  ============  ======================================
+point                      SS            FF            notes
+=========================  ============  ============  ======================================
+taps (tiles' clock pins)   216 ps        135 ps        six inverters, wires 30 ps at SS
+tile's own tree            190 ps        113 ps        the tile view's min and max tree
+                                                       paths at 15 ps of slew, averaged
+registers (mean)           about 416 ps  about 258 ps  taps, tile tree, and about 10 ps from
+                                                       the pin to the root
+same with plain wires      about 457 ps  about 314 ps  single-width M7 on every level
+=========================  ============  ============  ======================================
+
+The derivation left out the wide wires' own capacitance (design review, CR-27) and the
+slew of the pin's driver. Once extracted, the inputs at the ends of the wide nets saw
+slews of 100 to 120 ps at SS, and in R44 the tiles' pins came at about 300 ps at SS, not
+216 ps, and the top's registers at a mean of about 460 ps. The top's registers' mean
+arrival at SS is held to 450 ps (sign-off's figure), which the builds so far have not met
+(see the runs R41 to R46).
+
+Every branch has six inverters from the pin: the taps, the SRAM's tap (five to a pair
+net and its own), the east taps, and the leaf trees, which hold buffers alone. The
+builder times a clock gate's pin as it would a register's, so the gates are taken off the
+leaf nets while it works. Each is then put on the node of its tap's tree that brings the
+gate's registers to its tile's registers, or the first earlier one, and the tile's pin,
+which the builder drives through a buffer of its own, goes back onto the tap itself.
+
+The egress registers in the east strip are reached through the middle band, because M7
+runs north to south and no signal layer crosses a tile from west to east. An east tree of
+the same shape runs along the east strip from a second root at the band's east end. Its
+input comes from the pin's BUFx16f through a chain of BUFx4 across the band, so that
+the egress registers come about 10 ps after the tiles' registers at SS; egress registers
+ahead of the mean padded the outputs for hold. The middle band's registers hang from the
+tap of the tile just north of the band, and the north band's fill registers from tile 0's
+tap, each behind a BUFx4 and a chain of its own, and these taps, and the pair that feeds
+the SRAM's tap, have an inverter a size larger for that load. The chains are set at the
+clock tree stage, a BUFx4 at a time, until each group's mean arrival at SS comes within
+half a buffer of the tiles' registers', and the post-route ECO adds to them on the
+extracted wires. The estimates of the clock tree and global route stages follow the
+extraction rules, because by the kit's wire values the wide wires read about 120 ps
+slower at SS than they extract (R41). The SRAM is clocked with the tiles' pins, ahead of
+their registers by the tile's insertion delay, which goes to the matrix broadcast (R14).
+
+After routing, the post-route ECO measures each tile's registers on the wires extracted as
+sign-off extracts them, as the arrival at its clock pin plus the tile view's own tree path
 at that pin's slew, and puts zero, one or two delay buffers ahead of each early tile's
-pin, so that every tile meets the latest one at SS and at FF. The buffers sit at the
-pins, are sized again for the wires that they got once routed, and setup and hold are
-repaired once more before the last route. In run R25 that estimate gave 15.4 ps at SS and 13.9 ps at FF, and flat
-timing measured the same, 15.4 and 13.9 ps, so the tap-to-tap target is met. A script that built the planned trunks and taps (run R21)
-matched the tiles' pins to 11.8 ps at SS and 7.7 ps at FF on the global route's
-estimate, but sign-off found the middle band's registers 112 ps after the mean of the
-port registers, because its delay chains had been set against the flow's estimate of
-the arrivals; the balanced west and east trees of the plan are therefore not built.
+pin, so that every tile meets the latest one at SS and at FF. The buffers sit at the pins,
+are sized again for the wires that they got once routed, and setup and hold are repaired
+once more before the last route. Tap-to-tap skew is held to 20 ps at SS and FF, and the
+port registers to 45 ps (5% of the period) around the mean. ``cfg_clk`` keeps the
+builder's tree from its pin on the north edge.
+
+Up to release 1.3 the top's tree came from the builder alone, with the tiles' clock pins
+as sinks. In R38 it put the registers' mean arrival at 557 ps at SS and 334 ps at FF,
+and its buffers and gates took 4.97 mW. A script that built the planned trunks in run R21
+matched the tiles' pins to 11.8 ps at SS, but sign-off found the middle band's registers
+112 ps after the mean of the port registers, because its delay chains had been set against
+the flow's estimate of the arrivals. The same happened to the first build of this tree
+(R41), whose band and east strip came 40 to 50 ps early, and that is why the chains are
+now set again on the extracted wires.
 
 The fill registers (data, index and valid) and their clock gate sit in the north band by
 the fill pins, and the logic between them and the middle band (the valid-flag decoder,

@@ -490,3 +490,132 @@ proc seat_tile_pads {pads reach} {
   puts "taps: [llength $free] cells near the delay buffers free to move, [llength $moved] moved"
   return $moved
 }
+
+# Register groups of the column by location: the east strip, the middle
+# band, the north band and the west strip, from the tiles' outline
+proc column_geometry {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes [lmap inst [tile_insts] {$inst getBBox}]
+  set bottoms [lsort -integer [lmap box $boxes {$box yMin}]]
+  set tops [lsort -integer [lmap box $boxes {$box yMax}]]
+  set gap {}
+  foreach bottom $bottoms {
+    if {$bottom ni $tops && $bottom > [lindex $bottoms 0]} {
+      set gap $bottom
+    }
+  }
+  if {$gap eq {}} {
+    error "taps: no band between the tiles"
+  }
+  set below [tcl::mathfunc::max {*}[lmap top $tops {expr {$top < $gap ? $top : 0}}]]
+  return [dict create east_edge [expr {[[lindex $boxes 0] xMax] / double($dbu)}] \
+    band_bottom [expr {$below / double($dbu)}] band_top [expr {$gap / double($dbu)}] \
+    tile_top [expr {[lindex $tops end] / double($dbu)}]]
+}
+
+proc register_group {inst geometry} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  if {$x >= [dict get $geometry east_edge]} {
+    return east
+  } elseif {$y >= [dict get $geometry band_bottom] && $y < [dict get $geometry band_top]} {
+    return band
+  } elseif {$y >= [dict get $geometry tile_top]} {
+    return north
+  }
+  return west
+}
+
+# Mean clk arrival of the clocked registers of each group at a corner
+proc group_means {corner geometry} {
+  set times {}
+  dict for {pin time} [dict get [::clock_arrival::sinks clk] [string tolower $corner]] {
+    dict lappend times [register_group [sta::sta_to_db_inst [$pin instance]] $geometry] $time
+  }
+  puts "taps: registers by group: [dict map {group values} $times {llength $values}]"
+  return [dict map {group values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+proc tiles_mean {corner paths} {
+  set times [lmap inst [tile_insts] {tile_tap $inst $corner $paths}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# First buffer of a group's chain (clock_GROUP_* buffers): the one whose
+# input no buffer of the chain drives
+proc chain_head {group} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_${group}_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      dict set cells $inst 1
+    }
+  }
+  foreach inst [dict keys $cells] {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![dict exists $cells [$driver getInst]]} {
+      return $inst
+    }
+  }
+  error "taps: no chain of clock_${group} buffers"
+}
+
+# A buffer ahead of the chain's head, beside it, on held nets
+proc add_chain_buffer {group master name} {
+  set block [ord::get_db_block]
+  set head [chain_head $group]
+  set input [$head findITerm A]
+  set net [$input getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$cell eq "NULL"} {
+    error "taps: no new buffer $name, a cell of that name exists"
+  }
+  lassign [$head getLocation] x y
+  $cell setLocation $x [expr {$y - [[$head getMaster] getHeight]}]
+  $cell setPlacementStatus PLACED
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $head setDoNotTouch 0
+  $input disconnect
+  [$cell findITerm A] connect $net
+  set new_net [odb::dbNet_create $block ${name}_y]
+  $new_net setSigType CLOCK
+  [$cell findITerm Y] connect $new_net
+  $input connect $new_net
+  $net setDoNotTouch $held
+  $head setDoNotTouch 1
+  $cell setDoNotTouch 1
+  $new_net setDoNotTouch 1
+  return $cell
+}
+
+# Buffers added at the chains' starts until each group's mean arrival at SS
+# comes within half a buffer of the tiles' registers' (its aim offset by the
+# group's entry in offsets), with refresh run after each round. Returns the
+# buffers added by group.
+proc tune_clock_chains {groups offsets paths master tag refresh} {
+  set geometry [column_geometry]
+  set added [dict create]
+  for {set round 0} {$round < 12} {incr round} {
+    set means [group_means SS $geometry]
+    set aim [tiles_mean SS $paths]
+    puts [format "taps: mean arrival at SS, tiles %.1f, %s" $aim \
+      [join [lmap group [dict keys $means] {format "%s %.1f" $group [dict get $means $group]}] ", "]]
+    set grown 0
+    foreach group $groups {
+      set group_aim [expr {$aim + ([dict exists $offsets $group] ? [dict get $offsets $group] : 0.0)}]
+      if {$group_aim - [dict get $means $group] < 12.0} {
+        continue
+      }
+      add_chain_buffer $group $master clock_${group}_$tag$round
+      dict incr added $group
+      incr grown
+    }
+    if {!$grown} {
+      break
+    }
+    uplevel #0 $refresh
+  }
+  return $added
+}

@@ -28,6 +28,14 @@ set strip_density 0.4
 set north_cells {u_sequencer.ram_wdata* u_sequencer.fill_index_held* u_sequencer.fill_pending* \
   u_sequencer.u_fill_gate.*}
 
+# clock: the chains ahead of the east tree, the band's leaf and the north
+# band's leaf, and how far after the tiles' registers each group aims
+# (flow/rtu_top/clock.tcl, flow/taps.tcl)
+set clock_chain_groups {east band north}
+set clock_chain_offsets {east 10.0}
+set clock_chain_cell BUFx4_ASAP7_75t_L
+set estimate_by_extraction_rules 1
+
 # routing and supply
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -34,6 +34,15 @@ set before [layout_snapshot]
 remove_fillers
 global_route -start_incremental
 
+# The chains ahead of the east tree and the bands' leaves were set at the
+# clock tree stage on estimated wires. On the extracted wires each gets
+# buffers at its start until its registers meet the tiles' again.
+if {[info exists clock_chain_groups]} {
+  set added [tune_clock_chains $clock_chain_groups $clock_chain_offsets \
+    [tile_tree_paths $corners $macro_libs] $clock_chain_cell eco {}]
+  puts "eco: chain buffers added on the extracted wires: $added"
+}
+
 # Delay buffers ahead of the early tiles' clock pins bring every tile's
 # registers to the latest tile's mean arrival at both corners, judged on the
 # extracted wires and the tile view's own clock tree; the repairs below see

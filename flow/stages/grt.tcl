@@ -12,6 +12,11 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_timing_setup
 aim_timing_at_signoff
+# The top's estimates follow the extraction rules: by the kit's wire values
+# its clock distribution's wide wires read far slower than once extracted.
+if {[info exists estimate_by_extraction_rules] && $estimate_by_extraction_rules} {
+  read_extraction_rules [kit_path rcx_patterns.rules]
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment
