@@ -266,6 +266,13 @@ $(TOP)/final.png: $(TOP)/final.gds flow/image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP)/final.def FLOW_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  FLOW_MACRO_LEFS="$(SRAM_LEF) $(TILE_VIEWS)" $(OPENROAD) -no_splash -exit flow/image.tcl > $(TOP)/image_final.log 2>&1
 
+# The routed top's clock nets alone
+top-clock-image: $(TOP)/final_clock.png
+
+$(TOP)/final_clock.png: $(TOP)/final.gds flow/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_NETS=clock PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_MACRO_LEFS="$(SRAM_LEF) $(TILE_VIEWS)" $(OPENROAD) -no_splash -exit flow/image.tcl > $(TOP)/image_clock.log 2>&1
+
 # The top's own views, for the chip: one session a corner, as for the tile
 top-views: $(TOP)/views/rtu_top.lef
 
@@ -394,7 +401,7 @@ routed-floorplan-check: $(TILE)/final.gds $(SIGNED_TOP)/final.gds
 	  top_status=$$?; tail -1 $(SIGNED_TOP)/floorplan_final.rpt; \
 	  exit $$(( status > top_status ? status : top_status ))
 
-.PHONY: tile-final-image top-final-image top-views handoff signoff routed-floorplan-check routed-fanout \
+.PHONY: tile-final-image top-final-image top-clock-image top-views handoff signoff routed-floorplan-check routed-fanout \
   routed-balance routed-slvt routed-hold-cells
 
 # Hold of a stage as sign-off reads it, one corner and mode a session, for

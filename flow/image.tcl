@@ -24,6 +24,12 @@ if {[info exists ::env(FLOW_IMAGE_AREA)] && $::env(FLOW_IMAGE_AREA) eq "band"} {
     }
   }
 }
+# With FLOW_IMAGE_NETS=clock the clock nets alone are drawn.
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(FLOW_IMAGE_NETS)] && $::env(FLOW_IMAGE_NETS) eq "clock"} {
+  foreach kind {Signal Reset} {
+    lappend options -display_option [list Nets/$kind false]
+  }
+}
 lassign $area x1 y1 x2 y2
-save_image -area $area -resolution [expr {max($x2 - $x1, $y2 - $y1) / 1600.0}] \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_IMAGE)
+save_image -area $area -resolution [expr {max($x2 - $x1, $y2 - $y1) / 1600.0}] {*}$options $::env(FLOW_IMAGE)
