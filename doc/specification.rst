@@ -350,7 +350,7 @@ slew of the pin's driver. Once extracted, the inputs at the ends of the wide net
 slews of 100 to 120 ps at SS, and in R44 the tiles' pins came at about 300 ps at SS, not
 216 ps, and the top's registers at a mean of about 460 ps. The top's registers' mean
 arrival at SS is held to 450 ps (sign-off's figure), which the builds so far have not met
-(see the runs R41 to R46).
+(see the runs R41 to R47).
 
 Every branch has six inverters from the pin: the taps, the SRAM's tap (five to a pair
 net and its own), the east taps, and the leaf trees, which hold buffers alone. The

@@ -44,7 +44,7 @@ middle band                        272.0 ps          155.0 ps
 north band                         329.9 ps          186.9 ps
 tap-to-tap after the ECO           1.4 ps            2.7 ps
 hold cells                         19,378                              12,370
-cell area                          6,335.2 um2                         5,522.8 um2
+cell area, the flow's count        6,335.2 um2                         5,757.9 um2
 =================================  ================  ================  ==================
 
 The flow estimated the wide wires with the kit's wire values of single-width metal, about
@@ -62,7 +62,7 @@ R42 kept the layer's own width on every level and estimated clock wires as M7. T
 registers' mean arrival came to 534.3 ps at SS and 357.0 ps at FF once extracted, over
 the goal of 450 ps, with the north half's lanes about 100 ps after the south half's (lane
 7 at 591 ps, lane 15 at 478 ps at SS); the cause was not traced. It ended with 14,390
-hold cells and 5,958.8 um2 of cells. The wide wires went back, and the clock tree and
+hold cells and 5,958.8 um2 of cells by the flow's count. The wide wires went back, and the clock tree and
 global route stages now estimate wires from the extraction rules, which the router's
 stages already used.
 

@@ -60,6 +60,13 @@ R36    rtu_top    ECO, sign-off    +15.6      0          +10    none      0     
 R37    rtu_top    ECO, route       +15.6      0          +10    none      0      5,758      38,112   9ac5b2e, `R36`_
 R38    both       sign-off         +16 / +14  0          +10    none      0      5,758      38,112   fc7b3b4, `R38`_
                                                                                  (top)      (top)
+R39    rtu_top    ECO route        \-         \-         \-     \-        0      \-         \-        77fd6b1, `R39`_
+R41    rtu_top    slack, clocks    +6.8       0          +11.5  none      0      6,335      45,223   (7b233ba), `R41`_
+R42    rtu_top    final            0          0          0      none      0      5,959      40,095   (7b233ba), `R41`_
+R43    rtu_top    final            -0.7       -0.7       0      none      0      5,924      39,819   (7b233ba), `R43`_
+R44    rtu_top    slack, power     0          0          0      none      0      5,942      39,990   (7b233ba), `R43`_
+R45    rtu_top    final            -0.1       -0.1       0      none      0      5,875      39,172   (7b233ba), `R43`_
+R46    rtu_top    final            -70.6      \-         0      none      0      6,077      41,501   (b39fcaf), `R43`_
 =====  =========  ===============  =========  =========  =====  ========  =====  =========  =======  =========================
 
 Hold cells by run, counted by ``scripts/hold_cells.py`` in the routed DEF (R27 and R28
@@ -86,6 +93,13 @@ R35    12,370           1,184            release 1.2, ``make signoff``; 12,089 a
                                          1,054 of them HB3xp67
 R36    12,370           1,184            release 1.3's ECO, the same hold cells
 R38    12,370           1,184            release 1.3, ``make signoff``
+R41    19,378           \-               the scripted clock distribution, first routed
+R42    14,390           \-               the same, wires of the layer's own width
+R43    14,117           \-               wide wires again, estimates by the extraction
+                                         rules, chains set again in the ECO
+R44    14,271           \-               a buffer at the pin, a root a half
+R45    13,481           \-               the halves' nets at the layer's own width
+R46    15,738           \-               R44 with 0.2 um of spacing on the wide nets
 =====  ===============  ===============  =============================================
 
 Function runs, by the sign-off command on the RTL (F01 to F04) and by the project's own
@@ -105,6 +119,8 @@ F05    four-state, scan flush               four-state passes at both reset leng
                                             flushes, 2 in the tile, 34 at the top
 F06    bench, coverage, mutants (tile);     tile bench catches survivor 92 (control 20 of 20);    e429301
        mutant proofs                        the other four survivors proved equivalent; `F06`_
+F07    register request at power-up         2008 of 2008 two-state runs pass; a copy of the RTL   8942d63
+       (``make powerup-request``)           without the pin's term fails 292; `R40`_
 =====  ===================================  ====================================================  =========
 
 .. _R01: R01_first_synthesis.rst
@@ -131,6 +147,10 @@ F06    bench, coverage, mutants (tile);     tile bench catches survivor 92 (cont
 .. _R35: R35_release_1_2.rst
 .. _R36: R36_functional_eco.rst
 .. _R38: R38_release_1_3.rst
+.. _R39: R39_router_reroutes.rst
+.. _R40: R40_powerup_request.rst
+.. _R41: R41_top_scripted_tree.rst
+.. _R43: R43_top_tree_drive.rst
 .. _F02: F02_mutants.rst
 .. _F04: F04_mutants.rst
 .. _F06: F06_mutant_survivors.rst
