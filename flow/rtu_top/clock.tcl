@@ -457,6 +457,62 @@ proc gated_registers_mean {gate} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# Registers on a tap's own tree (not behind a gate) had been balanced by the
+# builder against the tile's pin where the builder had put it, after its
+# own buffers, and ended 36 to 144 ps after their tile's registers at SS,
+# outside the port registers' window (R47). Each is put on the node of its
+# tap's tree that meets its tile's registers, or the first earlier one.
+proc tap_registers {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        lappend found $iterm
+      } elseif {[string match BUF* [[$inst getMaster] getName]] && ![string match clock_* [$inst getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set moved 0
+foreach tap $west_taps {
+  lassign $tap tile tap_net
+  set target [tile_tap $tile SS $tree_paths]
+  set best {}
+  set best_time -inf
+  foreach node [tree_nodes $tap_net] {
+    lassign $node net time
+    if {$time <= $target + 2.0 && $time > $best_time} {
+      set best $net
+      set best_time $time
+    }
+  }
+  if {$best eq {}} {
+    continue
+  }
+  foreach iterm [tap_registers $tap_net] {
+    if {[$iterm getNet] eq $best} {
+      continue
+    }
+    $iterm disconnect
+    set held [$best isDoNotTouch]
+    $best setDoNotTouch 0
+    $iterm connect $best
+    $best setDoNotTouch $held
+    incr moved
+  }
+}
+puts "clock: $moved registers of the taps' trees moved to the node that meets their tile"
+estimate_parasitics -placement
+
 foreach gate $gate_pins {
   lassign $gate iterm leaf_net
   set inst [$iterm getInst]
