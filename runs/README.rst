@@ -67,6 +67,9 @@ R43    rtu_top    final            -0.7       -0.7       0      none      0     
 R44    rtu_top    slack, power     0          0          0      none      0      5,942      39,990   (7b233ba), `R43`_
 R45    rtu_top    final            -0.1       -0.1       0      none      0      5,875      39,172   (7b233ba), `R43`_
 R46    rtu_top    final            -70.6      \-         0      none      0      6,077      41,501   (b39fcaf), `R43`_
+R47    both       sign-off         +4.0 /     0          +4.4   none      0      5,942      39,990   7b233ba, `R47`_
+                                   +14.3                                         (top)      (top)
+R48    rtu_top    final            0          0          0      none      0      5,893      39,433   7d45a12, `R47`_
 =====  =========  ===============  =========  =========  =====  ========  =====  =========  =======  =========================
 
 Hold cells by run, counted by ``scripts/hold_cells.py`` in the routed DEF (R27 and R28
@@ -100,6 +103,8 @@ R43    14,117           \-               wide wires again, estimates by the extr
 R44    14,271           \-               a buffer at the pin, a root a half
 R45    13,481           \-               the halves' nets at the layer's own width
 R46    15,738           \-               R44 with 0.2 um of spacing on the wide nets
+R47    14,271           1,184            release 1.4's candidate, ``make signoff``
+R48    13,756           \-               the taps' own registers on their tile's node
 =====  ===============  ===============  =============================================
 
 Function runs, by the sign-off command on the RTL (F01 to F04) and by the project's own
@@ -151,6 +156,7 @@ F07    register request at power-up         2008 of 2008 two-state runs pass; a 
 .. _R40: R40_powerup_request.rst
 .. _R41: R41_top_scripted_tree.rst
 .. _R43: R43_top_tree_drive.rst
+.. _R47: R47_release_1_4_candidate.rst
 .. _F02: F02_mutants.rst
 .. _F04: F04_mutants.rst
 .. _F06: F06_mutant_survivors.rst

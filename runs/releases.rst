@@ -7,6 +7,14 @@ and why, its sign-off verdicts and main figures, how it was made and where its r
 is. Every release stays buildable from its commit, and every one was made by ``make
 signoff`` in a fresh clone of its commit with an empty build folder.
 
+Release 1.4 was not made. Its candidate, commit 7b233ba, builds the top's clock
+distribution by script; ``make signoff`` of it (R47) gave SIGNOFF PASS for the tile and
+SIGNOFF FAIL for the top, whose port-register window failed (143.6 ps at SS against
+45.5 ps) and which missed its goals on the registers' mean arrival (458.4 ps against
+450 ps at SS), hold cells (14,271), clock power (6.24 mW), power (304.95 mW) and cell
+area (5,707.0 um2). Release 1.3 stays the released design. The record is
+``R47_release_1_4_candidate.rst``.
+
 =======  =======  ===  ===================  ==============  ===============  ===================  ========
 release  commit   run  verdicts             top setup,      hold cells,      cell area, top /     power at
                                             hold (ps)       top / tile       tile (um2)           TT

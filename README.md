@@ -9,16 +9,18 @@ a hierarchical ASAP7 macro: 16 identical lane tiles (`rtu_tile`) stacked north t
 around a middle band that holds the SRAM, inside the top level `rtu_top`, targeted at
 1.1 GHz.
 
-<img src="doc/images/rtu_top_routed.png" alt="routed top: 16 tiles and the SRAM in the middle band" height="400"> <img src="doc/images/rtu_tile_routed.png" alt="routed tile" height="200">
+<img src="doc/images/rtu_top_routed.png" alt="routed top: 16 tiles and the SRAM in the middle band" height="400">
 
-*The routed ECO'd top of run R38, release 1.3 (left, 125.17 x 991.44 um), and the tile of
-R35, the same layout in R38 (right, 114.21 x 56.16 um), with tiles 0 to 7 above the middle
-band and the SRAM on its west side. Made by `make eco-final-image tile-final-image`.*
+*The routed top of release 1.3, the released design (run R38, 125.17 x 991.44 um), with
+tiles 0 to 7 above the middle band and the SRAM on its west side. Made by `make
+eco-final-image` at fc7b3b4.*
 
 ## Targets
 
-Figures name the run in [runs/](runs/README.rst) and the commit they come from. Sign-off
-figures are the sign-off command's; flow figures are the layout stages' own.
+The released design is release 1.3 (commit fc7b3b4, run R38), and the figures below are
+its own, from the sign-off command. Release 1.4's build at the current commit was not
+signed off (see below). Figures name the run in [runs/](runs/README.rst) and the commit
+they come from.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -45,7 +47,7 @@ figures are the sign-off command's; flow figures are the layout stages' own.
 | reset order at power-up | free (interface, section Resets) | either order, one edge each: the four-state power-up run passes on the ECO'd routed top and fails on release 1.2's | R38 fc7b3b4 |
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; ECO'd top SIGNOFF PASS (release 1.2's top: R35) | R38 fc7b3b4 |
 
-Goals of release 1.1, kept in releases 1.2 and 1.3, in the project's sign-off configurations and
+Goals of release 1.1, met by releases 1.1 to 1.3, in the project's sign-off configurations and
 the hold-cell check (not the specification's limits):
 
 | goal | bound | R38, release 1.3 | R35, release 1.2 | R31, release 1.1 | R25, release 1.0 |
@@ -57,37 +59,83 @@ the hold-cell check (not the specification's limits):
 | power at TT, workload run | at most 320 mW | 303.5 mW | 303.5 mW (hold cells 1.86 mW of the top's own 23.4 mW) | 303.4 mW (1.90 mW of 23.3 mW) | 331.0 mW (11.7 mW of 36.8 mW) |
 | power of a tile | at most 17.7 mW | 17.00 mW | 17.00 mW (hold cells 0.16 mW) | 17.00 mW | 18.08 mW (0.82 mW) |
 
+## Release 1.4: the scripted clock distribution, not signed off
+
+Release 1.4 builds the top's `clk` distribution by script (specification, section
+Clocking: a buffer at the pin, a root a half, six levels of inverters to one tap a tile,
+the same tree in the east strip), folds release 1.3's reset change into the RTL, checks
+the register request at power-up (design review, CR-12) and stops the router from moving
+nets that an ECO never touched (R39). Its `make signoff` from a clean clone of 7b233ba
+(R47, [record](runs/R47_release_1_4_candidate.rst)) gave SIGNOFF PASS for the tile and
+SIGNOFF FAIL for the top, on its port-register window and on four of its goals, so
+release 1.3 stays the released design:
+
+| goal or limit | bound | R47, 7b233ba | R38, release 1.3 |
+|---|---|---|---|
+| top's registers' mean clock arrival at SS | at most 450 ps | 458.4 ps (FF 309.9 ps) | 556.7 ps (FF 333.6 ps) |
+| port registers' window, SS / TT / FF | 45.5 ps around the mean | 143.6 / 108.5 / 87.7 ps: **failed** | 26.0 / 26.0 / 25.1 ps |
+| hold cells in the top | at most 10,500 | 14,271 | 12,370 |
+| clock buffers and gates, TT, workload run | at most 4.97 mW | 6.24 mW | 4.97 mW |
+| power at TT, workload run | at most 303.5 mW | 304.95 mW | 303.45 mW |
+| top's cell area | at most 5,522.8 um2 | 5,707.0 um2 | 5,522.8 um2 |
+| tap-to-tap skew, flat timing SS / FF | at most 20 ps | 8.4 / 12.7 ps | 14.9 / 12.6 ps |
+| flat timing, func and shift at SS and FF | met | setup -16.5 ps at SS (`fill_data` into the fill data register); hold met | met |
+
+Every other check of the top's sign-off passed (`slack` +4.0 ps at SS, `drc`, `lvs`,
+`equiv`, `rtl`, `crossings`, `lock` among them), and so did the project's checks but the
+hold cells, flat timing and the pin map, whose committed file still named release 1.3's
+DEF in its header (regenerated in b39fcaf). `powerup-request` and `four-state-powerup-order`
+pass on it. After R47 the registers that stood
+outside the window were moved onto the right nodes of their taps' trees (7d45a12, R48:
+the registers from 431.7 to 531.9 ps around a mean of 460.0 ps at SS, not judged by
+sign-off). The scripted tree's own record is in the runs R41 to R48.
+
 ## Status
 
 Closed: the specification, the reference model, the RTL of both levels (the top's changed
-once after the freeze at 837c62f, for run R15's reason), the testbench, the constraints,
-the sign-off configurations and the tile. The top's timing was closed in the runs R18 to
-R25, its hold cells were cut in R26 to R31 and its hand-off views corrected in R32 to R35.
-Release 1.3 closed the reset order at power-up by a functional ECO on release 1.2's routed
-top (R36 to R38; see [runs/releases.rst](runs/releases.rst)).
+after the freeze at 837c62f for run R15's reason, and in release 1.4 by release 1.3's
+reset change), the testbench, the constraints, the sign-off configurations and the tile.
+The top's timing was closed in the runs R18 to R25, its hold cells were cut in R26 to
+R31, its hand-off views corrected in R32 to R35, and release 1.3 closed the reset order
+at power-up (R36 to R38). The power-up with a register request already raised is now
+simulated (R40), and a route with no edit moves no net (R39).
 
 Open, with their figures in `signoff/pending` where a limit is involved:
 
+* Release 1.4's top is not signed off (R47). Its port-register window failed (143.6 ps
+  at SS against 45.5 ps), which R48 addresses without a sign-off run yet, and it missed
+  its goals on the registers' mean arrival (458.4 ps against 450 ps), hold cells (14,271
+  against 10,500), clock power (6.24 mW against 4.97 mW), power (304.95 mW against 303.5
+  mW) and cell area (5,707.0 um2 against 5,522.8 um2); flat timing misses setup by 16.5 ps
+  at SS on the fill data inputs. Four well-founded builds missed the arrival goal (R43 to
+  R46, best 458 ps). What limits it: the tiles' pins come at about 300 ps at SS on the
+  extracted wires against 216 ps derived, because the wide wires load the inverters
+  (slews of 95 to 122 ps at their inputs), and the north half's tiles come 30 to 55 ps
+  after the south half's, for a cause not found. The ECO's delay buffers that even the
+  tiles out then cost some 2,500 hold cells at the ray inputs.
 * The top's utilization, 33.4% against 52% (R35). With the SRAM at R0 the bound is 46.4%
   (specification, section Floorplan), and trials reached 40.8% (R19).
-* The column's insertion delay, which sets most of an input's hold need, was not cut. The
-  port registers' mean arrival is 557 ps at SS in R35 (R31: 478 ps).
 * Hold repair never took HB4xp67 when allowed, and why was not traced (R27).
 * No SLVT is recovered after routing, so the tile's stage from R3 to R4 keeps its SLVT
   cells (R32).
-* Release 1.3 leaves some cases of the reset change untested: a request already raised
-  during a one-edge configuration reset at power-up, low pulses on `cfg_rst_n` shorter
-  than a configuration period, and the read data of an access that a core reset cuts
-  short (design review, CR-12, CR-14 and CR-15). A stuck-at fault on the pin term of the
-  forward flag's clear cannot be detected by scan (CR-18).
+* The hand-off SPEF is not compared with sign-off's own extraction.
+* Review cases left untested: low pulses on `cfg_rst_n` shorter than a configuration
+  period and the read data of an access that a core reset cuts short (design review,
+  CR-14 and CR-15). A stuck-at fault on the pin term of the forward flag's clear cannot
+  be detected by scan (CR-18). In 462 of R40's runs `reg_ack` rises on the acknowledge of
+  the access made before the reset, which holds only while the core answers within one
+  configuration period (CR-12).
+* Review cases of the clock distribution that no check covers: electromigration of the
+  big inverters (no current limits in the kit), the SRAM's slow and fast delays (typical
+  view only), and the chains tuned at SS alone (CR-26, CR-32, CR-35).
 
 ## Releases
 
+* Release 1.4 (candidate 7b233ba, run R47): not signed off, as above. Release 1.3 stays
+  the released design and is built from its own commit.
 * Release 1.3: commit fc7b3b4, run R38 ([record](runs/R38_release_1_3.rst)). A
   functional ECO on release 1.2's routed top lets the two resets be released in either
-  order at power-up; the ECO's own sign-off and every project check pass on it. CI
-  (`.ci/run` with an empty HOME, fresh clone) passed in 15 minutes on 8d3b93a, which adds
-  only the release's records to fc7b3b4.
+  order at power-up. CI passed in 15 minutes on 8d3b93a.
 * Release 1.2: commit b807635, run R35 ([record](runs/R35_release_1_2.rst)).
 * Release 1.1: commit 7ff46d6, run R31 ([record](runs/R31_release_1_1.rst)).
 * Release 1.0: commit 159fa14, run R25 ([record](runs/R25_release_1_0.rst)).
@@ -99,16 +147,16 @@ holds the history, and the [integration notes](doc/integration.rst) the hand-off
 
     make ci            # what CI runs: model, bench, mutants, both levels to placement
     make               # both levels from their sources to GDS, in build/
-    make signoff       # the same, release 1.3's ECO, sign-off and project checks
-    make signoff-release-1.2   # the sign-off run of release 1.2's own top
+    make signoff       # the same, then the sign-off of both levels and the project checks
     make handoff       # each level's GDS, abstract, Liberty, netlist, SPEF and SDC
-    make tile-final-image top-final-image   # pictures of the routed levels
+    make tile-final-image top-final-image top-clock-image   # pictures of the routed levels
+    git checkout fc7b3b4 && make signoff   # release 1.3, the released design
 
-`make signoff` signs off the tile and the ECO'd top, runs every project check on the
-routed design, and fails if any of them fails. `build/` can be a link to a folder
-elsewhere, and a stage is redone when the content of one of its inputs changes. The
-project needs the sign-off command `signoff` and the tools named in
-[tools/](tools/README.rst), which also says which tool runs each step.
+`make signoff` signs off the tile and the top, runs every project check on the routed
+design, and fails if any of them fails. `build/` can be a link to a folder elsewhere, and
+a stage is redone when the content of one of its inputs changes. The project needs the
+sign-off command `signoff` and the tools named in [tools/](tools/README.rst), which also
+says which tool runs each step.
 
 ## Contents
 
@@ -117,10 +165,9 @@ project needs the sign-off command `signoff` and the tools named in
 | doc/ | specification, interface, integration notes, design review, test plan |
 | model/ | the bit-exact reference model and its tests |
 | rtl/ | SystemVerilog of the top and the tile |
-| tb/, tests/cases/ | the top-level testbench and the vectors that the model generates for it |
+| tb/, tests/ | the top-level testbench, the vectors that the model generates for it, the mutants' proofs and the review benches |
 | constraints/ | SDC of each level, for the modes func and shift |
 | flow/, scripts/ | layout scripts and the project's own checks |
-| eco/ | the patch, stage and make rules of release 1.3's ECO |
 | tools/ | synthesis script and tool commands |
 | signoff/ | sign-off configurations, the specification's limits, open items |
 | runs/ | the run table, its records and the [release history](runs/releases.rst) |
