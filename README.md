@@ -132,7 +132,10 @@ Open, with their figures in `signoff/pending` where a limit is involved:
 ## Releases
 
 * Release 1.4 (candidate 7b233ba, run R47): not signed off, as above. Release 1.3 stays
-  the released design and is built from its own commit.
+  the released design and is built from its own commit. CI (`.ci/run` with an empty HOME,
+  fresh clone) passed in 12 minutes on 7d45a12. A first CI run on 3046ee9, made while the
+  sign-off run loaded the machine, stopped in the mutant runs when the sign-off command
+  could not start a bench script ("Text file busy"); it was not repeated on that commit.
 * Release 1.3: commit fc7b3b4, run R38 ([record](runs/R38_release_1_3.rst)). A
   functional ECO on release 1.2's routed top lets the two resets be released in either
   order at power-up. CI passed in 15 minutes on 8d3b93a.
