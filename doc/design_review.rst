@@ -276,7 +276,10 @@ it. Bench runs are named by their plusargs (``test=arith``), model tests by thei
        power-up, the synchronizers and the flag at every power-up value: 2008 of 2008
        runs pass, each with one of the two stated outcomes. It fails on a copy of the RTL
        without the pin's term. In 462 runs ``reg_ack`` rises on the acknowledge of the
-       access made before the reset, after the core has performed the repeat (R40).
+       access made before the reset, after the core has performed the repeat (R40). That
+       outcome, and the other reset outcomes of the register port, are correct only with
+       ``clk`` within its limit in the interface description (section Clocks, resets and
+       test); the bench runs at 909 ps against 5 ns, inside it.
    * - CR-13
      - After power-up, a one-edge ``cfg_rst_n`` pulse while a request is raised: the flag
        is cleared at edge k, set again at k+1 (the synchronized reset is still high) and
@@ -285,9 +288,11 @@ it. Bench runs are named by their plusargs (``test=arith``), model tests by thei
        metastable.
      - medium
      - Unchanged from release 1.2, where the flag was also live until edge k+2. The
-       interface row now says that only a request forwarded before the pin fell is
-       withdrawn, and the specification limits the claim on metastability to a pin
-       sampled low at two edges or more.
+       interface rows on a configuration reset say that a request forwarded before the
+       pin fell is withdrawn, that one still raised at edge k+1 of a one-edge pulse is
+       forwarded again and withdrawn within two core edges of edge k+2, and that the
+       core may have performed it; the specification limits the claim on metastability
+       to a pin sampled low at two edges or more.
      - ``make four-state-routed`` (configuration reset in a read, one-edge resets)
    * - CR-14
      - A ``cfg_rst_n`` pulse shorter than a configuration period that the flag's clear

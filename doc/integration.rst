@@ -173,13 +173,21 @@ Clocks and budgets
 Clocks
 ------
 
-============  ==============  ===============  ===============================================
-clock         functional      shift            registers
-============  ==============  ===============  ===============================================
-``clk``       909 ps or more  10 ns            every register but the register port's
-                                               configuration side, and every tile
-``cfg_clk``   5 ns or more    10 ns            the register port's configuration side
-============  ==============  ===============  ===============================================
+============  ===============================  ======  ==================================
+clock         functional                       shift   registers
+============  ===============================  ======  ==================================
+``clk``       909 ps or more, and at most a    10 ns   every register but the register
+              quarter of the ``cfg_clk``               port's configuration side, and
+              period wherever a reset can              every tile
+              occur while register accesses
+              are made (interface
+              description, section Clocks,
+              resets and test)
+``cfg_clk``   5 ns or more                     10 ns   the register port's configuration
+                                                       side
+============  ===============================  ======  ==================================
+
+``cfg_clk`` may be stopped between register accesses while the core runs.
 
 The two clocks are asynchronous to each other. Inside the macro every crossing ends at a
 two-flop synchronizer or at held data that a synchronized flag qualifies. The

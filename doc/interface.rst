@@ -19,7 +19,11 @@ Clocks, resets and test
 ==============  ===  ==============  ====================================================
 port            dir  width           meaning
 ==============  ===  ==============  ====================================================
-clk             in   1               core clock, 909 ps
+clk             in   1               core clock, 909 ps or more, and at most a quarter
+                                     of the ``cfg_clk`` period (1.25 ns at 5 ns)
+                                     whenever a reset of either domain, power-up
+                                     included, can occur while register accesses are
+                                     made; without resets any ratio works
 rst_n           in   1               core reset, active low, asynchronous
 cfg_clk         in   1               configuration clock, 5 ns, asynchronous to clk
 cfg_rst_n       in   1               configuration reset, active low, asynchronous
@@ -89,8 +93,8 @@ res_tag           out  18 per lane     the pair's tag
 ================  ===  ==============  =================================================
 
 While ``res_valid[i]`` is 0, ``res_hit[i]``, ``res_distance[i]`` and ``res_tag[i]`` are 0.
-While ``res_hit[i]`` is 0, ``res_distance[i]`` is 0. These hold from the second core edge
-after a reset has taken effect.
+While ``res_hit[i]`` is 0, ``res_distance[i]`` is 0. These hold at every core edge from
+the second after the first reset has taken effect.
 
 Register port (``cfg_clk``)
 ---------------------------
@@ -207,7 +211,12 @@ before ``reg_ack`` rises.
 
 An access takes about three configuration cycles plus three core cycles to be
 acknowledged. Its exact timing depends on the phase between the clocks and is not
-specified. The acknowledge of one request is never taken as the acknowledge of the next.
+specified. ``reg_ack`` rises at most five configuration cycles plus six core cycles after
+``reg_req`` rises when no reset intervenes, and each synchronizer that resolves late adds
+one cycle of its clock, at most two configuration and two core cycles in all. The
+acknowledge of one request is never taken as the acknowledge of the next. Across a reset
+of either domain this, and the rule that a write has taken effect before ``reg_ack``
+rises, hold with ``clk`` within its limit in section Clocks, resets and test.
 
 Resets
 ======
@@ -232,7 +241,9 @@ after configuration edge k+2 (10 ns after edge k) or later. There the forward fl
 cleared only by the synchronized configuration reset, two edges after the pin, and a flag
 left over from power-up could start an access that was never requested.
 
-After power-up either reset may be applied alone, as the tables below give.
+After power-up either reset may be applied alone, as the tables below give. The rules
+above and the outcomes below hold with ``clk`` within its limit in section Clocks, resets
+and test.
 
 Each reset alone:
 
@@ -251,7 +262,10 @@ situation                                   outcome
                                             a request forwarded before the pin fell is
                                             withdrawn from the core within one
                                             configuration period and two core edges of
-                                            the fall (release 1.3)
+                                            the fall (release 1.3); a request still
+                                            raised at edge k+1 of a pulse sampled low at
+                                            edge k alone is forwarded again and
+                                            withdrawn within two core edges of edge k+2
 ``cfg_rst_n`` sampled high at cfg edge k    a request sampled at cfg edge k+2 is served
 ==========================================  =============================================
 
@@ -277,13 +291,18 @@ core reset after ``reg_req`` fell           ``reg_ack`` falls as usual; the next
 configuration reset during an access        ``reg_ack`` may rise before edge k+2, and the
                                             access was then performed; otherwise the
                                             access is dropped without ``reg_ack``, the core
-                                            may have performed it once (in release 1.3
-                                            only if it saw the request before the fall of
-                                            the pin reached it), and the requester issues
-                                            it again after the reset
+                                            may have performed it (from release 1.3 on
+                                            only from a forwarding before the pin fell, or
+                                            at edge k+1 of a pulse sampled low at edge k
+                                            alone), and the requester issues it again
+                                            after the reset
 request while the configuration side is     ignored until the reset takes effect and ends;
 in reset                                    one raised before the reset takes effect may
-                                            be performed before it and again after it
+                                            be performed before it and again after it; a
+                                            request held through the reset is
+                                            acknowledged after it has been performed after
+                                            the reset, with the read data of that
+                                            performance
 ==========================================  =============================================
 
 Test mode

@@ -293,6 +293,18 @@ core acknowledge has fallen. ``reg_ack`` is a configuration-side register that o
 fall of ``reg_req`` clears. Every access is idempotent, so a request that a core reset
 interrupts before its acknowledge has crossed is simply performed again after the reset.
 
+Across a reset of either domain, power-up included, the two rules and the repeat of an
+interrupted access hold only with ``clk`` within its limit in the interface description
+(section Clocks, resets and test). The configuration side forwards a request as soon as
+its synchronized acknowledge reads 0 and does not know that an acknowledge for an access
+that a reset cut short is still on its way: a configuration reset clears the forward flag
+without waiting for the core to go idle, and a core reset clears the core's acknowledge
+but not its request synchronizer. The core must therefore answer a forwarded request, and
+drop its acknowledge after the flag falls, within about one configuration period. With a
+slower core clock the acknowledge of the abandoned access can complete the next request
+with the wrong read data, acknowledge a write before it has taken effect, or perform a
+held write again after its acknowledge.
+
 The counters lag the traffic by a fixed number of cycles, given for each counter in the
 interface description.
 

@@ -63,12 +63,12 @@ reason = "the request flag into the core and the core acknowledge back each pass
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata"]
-reason = "the request is held from before forward is set until it clears, and the core acts on it only when the synchronized forward is seen"
+reason = "the request is held from before forward is set until it clears, and the core acts on it only when the synchronized forward is seen; across a reset of either domain this holds with clk within its limit around resets (interface description, section Clocks, resets and test)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_file.core_rdata"]
-reason = "the core holds its read data until the next request, and reg_rdata takes it only when the synchronized acknowledge is seen"
+reason = "the core holds its read data until the next request, and reg_rdata takes it only when the synchronized acknowledge is seen; across a reset of either domain this holds with clk within its limit around resets (interface description, section Clocks, resets and test)"
 
 # The configuration reset pin also clears the forward flag at every edge
 # that samples it low. At the pin's release the flag's next state is 0

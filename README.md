@@ -123,8 +123,9 @@ Open, with their figures in `signoff/pending` where a limit is involved:
   period and the read data of an access that a core reset cuts short (design review,
   CR-14 and CR-15). A stuck-at fault on the pin term of the forward flag's clear cannot
   be detected by scan (CR-18). In 462 of R40's runs `reg_ack` rises on the acknowledge of
-  the access made before the reset, which holds only while the core answers within one
-  configuration period (CR-12).
+  the access made before the reset, which is correct only with `clk` within its limit
+  around resets (interface description, section Clocks, resets and test; CR-12). Every
+  functional bench of the top runs `clk` at 909 ps against 5 ns, none at that limit.
 * Review cases of the clock distribution that no check covers: electromigration of the
   big inverters (no current limits in the kit), the SRAM's slow and fast delays (typical
   view only), and the chains tuned at SS alone (CR-26, CR-32, CR-35).
