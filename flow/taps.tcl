@@ -619,3 +619,210 @@ proc tune_clock_chains {groups offsets paths master tag refresh} {
   }
   return $added
 }
+
+# Trees below the west taps. A tap's tree is the builder's: its buffers,
+# not the distribution's cells (clock_*) nor the delay buffers ahead of a
+# tile's pin (tap_delay*).
+
+# Arrival at SS midway between early and late, as sign-off takes it
+proc mean_rising_arrival {pin} {
+  lassign [rising_clock_at $pin ss] early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc tree_buffer {inst} {
+  return [expr {[string match BUF* [[$inst getMaster] getName]] && ![string match clock_* [$inst getName]] \
+    && ![string match tap_delay* [$inst getName]]}]
+}
+
+proc driver_arrival {net} {
+  set driver [$net getFirstOutput]
+  return [mean_rising_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+}
+
+# nets of a tap's tree, with the arrival at each
+proc tree_nodes {net} {
+  set nodes {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nodes [list $net [driver_arrival $net]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [tree_buffer $inst]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nodes
+}
+
+# Input pins reached from a net through the buffers that follow (a
+# procedure given the instance) accepts, the buffers' own inputs left out
+proc pins_through_buffers {net follow} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$follow $inst]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc any_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# mean arrival at SS of the registers behind a gate
+proc gated_registers_mean {gate} {
+  set times {}
+  foreach iterm [pins_through_buffers [[$gate findITerm GCLK] getNet] any_buffer] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend times [mean_rising_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+    }
+  }
+  if {![llength $times]} {
+    error "taps: no registers behind [$gate getName]"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Clock pins of the registers (not the gates, nor the tiles) on a tap's tree
+proc tap_registers {net} {
+  set found {}
+  foreach iterm [pins_through_buffers $net tree_buffer] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Clock pins of the gates on a tap's tree
+proc tap_gates {net} {
+  set found {}
+  foreach node [tree_nodes $net] {
+    foreach iterm [[lindex $node 0] getITerms] {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal] \
+          && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# Each west tap's net (the net of a clock_west_*_tap inverter) with the tile
+# that it clocks, directly or through the tile's delay buffers
+proc west_tap_nets {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_west_*_tap [$inst getName]]} {
+      continue
+    }
+    set tap_net [[$inst findITerm Y] getNet]
+    set tile {}
+    set queue [list $tap_net]
+    while {[llength $queue] && $tile eq {}} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$load getMaster] getName] eq "rtu_tile"} {
+          set tile $load
+        } elseif {[string match tap_delay* [$load getName]]} {
+          lappend queue [[$load findITerm Y] getNet]
+        }
+      }
+    }
+    if {$tile eq {}} {
+      error "taps: no tile behind [$inst getName]"
+    }
+    lappend taps [list $tile $tap_net]
+  }
+  return $taps
+}
+
+# The nets from a node of a tap's tree up to the tap's net, nearest first
+proc tree_nets_up {net tap_net} {
+  set nets {}
+  while {$net ne $tap_net} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![tree_buffer $inst]} {
+      error "taps: [$net getName] is not on the tree of [$tap_net getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc move_clock_pin {iterm net} {
+  $iterm disconnect
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+}
+
+# Registers on the taps' own trees, and the gates there, whose registers
+# come more than tolerance (ps) after their tile's registers at SS are
+# moved up their tap's tree, each to the nearest node whose arrival is at
+# most 2 ps after its aim: the tile's registers' time, less the depth of
+# the tree behind a gate. Returns the count moved.
+proc seat_late_tap_sinks {paths tolerance} {
+  set moved 0
+  foreach tap [west_tap_nets] {
+    lassign $tap tile tap_net
+    set target [tile_tap $tile SS $paths]
+    set late {}
+    foreach iterm [tap_registers $tap_net] {
+      set time [mean_rising_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      if {$time > $target + $tolerance} {
+        lappend late [list $iterm $time $target]
+      }
+    }
+    foreach iterm [tap_gates $tap_net] {
+      set gate [$iterm getInst]
+      set time [gated_registers_mean $gate]
+      if {$time > $target + $tolerance} {
+        set depth [expr {$time - [mean_rising_arrival [get_pins [$gate getName]/CLK]]}]
+        lappend late [list $iterm $time [expr {$target - $depth}]]
+      }
+    }
+    foreach sink $late {
+      lassign $sink iterm time aim
+      set best {}
+      foreach net [tree_nets_up [$iterm getNet] $tap_net] {
+        set best $net
+        set best_time [driver_arrival $net]
+        if {$best_time <= $aim + 2.0} {
+          break
+        }
+      }
+      if {$best eq {}} {
+        continue
+      }
+      puts [format "taps: %s/%s from %s to %s, its registers %.1f ps after %s's at SS, node %+.1f ps from its aim" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName] [$best getName] \
+        [expr {$time - $target}] [$tile getName] [expr {$best_time - $aim}]]
+      move_clock_pin $iterm $best
+      incr moved
+    }
+  }
+  return $moved
+}

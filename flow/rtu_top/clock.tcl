@@ -398,11 +398,6 @@ foreach tap $west_taps {
 }
 estimate_parasitics -placement
 
-proc mean_rising_arrival {pin} {
-  lassign [rising_clock_at $pin ss] early late
-  return [expr {($early + $late) / 2.0}]
-}
-
 # Chains of the east tree, the band and the north band: a buffer added at
 # the start of each, until its registers' mean arrival at SS (the gated ones
 # not yet clocked) comes within half a buffer of the tiles' registers'. The
@@ -413,75 +408,11 @@ set added [tune_clock_chains $clock_chain_groups $clock_chain_offsets $tree_path
   {detailed_placement; estimate_parasitics -placement}]
 puts "clock: chain buffers added: $added"
 
-# nets of a tap's tree, through the builder's buffers and not the chains,
-# with the arrival at each
-proc tree_nodes {net} {
-  set nodes {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set driver [$net getFirstOutput]
-    lappend nodes [list $net [mean_rising_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] \
-          && ![string match clock_* [$inst getName]]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $nodes
-}
-
-# mean arrival at SS of the registers behind a gate
-proc gated_registers_mean {gate} {
-  set times {}
-  set queue [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[[$inst getMaster] isSequential]} {
-        lappend times [mean_rising_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
-      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  if {![llength $times]} {
-    error "clock: no registers behind [$gate getName]"
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
 # Registers on a tap's own tree (not behind a gate) had been balanced by the
 # builder against the tile's pin where the builder had put it, after its
 # own buffers, and ended 36 to 144 ps after their tile's registers at SS,
 # outside the port registers' window (R47). Each is put on the node of its
 # tap's tree that meets its tile's registers, or the first earlier one.
-proc tap_registers {net} {
-  set found {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-        lappend found $iterm
-      } elseif {[string match BUF* [[$inst getMaster] getName]] && ![string match clock_* [$inst getName]]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $found
-}
-
 set moved 0
 foreach tap $west_taps {
   lassign $tap tile tap_net

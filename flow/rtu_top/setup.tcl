@@ -109,6 +109,9 @@ set eco_setup_margin 10
 set eco_hold_margin 10
 set eco_slew_margin 10
 set eco_cap_margin 10
+# registers and gates on the taps' trees that come later than their tile's
+# registers by more than this (ps) at SS are moved up the tree in the ECO
+set tap_seat_tolerance 10
 
 # Delay buffers that the ECO may put ahead of a tile's clock pin, one or two,
 # to balance the tiles' registers (flow/taps.tcl): both threshold flavours,

@@ -55,6 +55,16 @@ if {[info exists tap_delay_cells]} {
   seat_tile_pads $tap_delays 4.0
 }
 
+# The registers on the taps' own trees and the gates there were seated on
+# the clock tree stage's estimates. On the extracted wires, with the tiles'
+# delay buffers in, those whose registers come more than the tolerance after
+# their tile's are moved up their tap's tree, which keeps the port registers
+# within their window of 5% of the period around the mean.
+if {[info exists tap_seat_tolerance]} {
+  set moved [seat_late_tap_sinks $tree_paths $tap_seat_tolerance]
+  puts "eco: $moved clock pins moved up the taps' trees"
+}
+
 # The clock network and the repeater chains stay as routed: hold repair
 # otherwise moved registers and repeaters to make room for its cells, and
 # their clock and chain nets had to be routed again.
@@ -87,9 +97,11 @@ if {[llength $released]} {
 }
 
 # No slew repair follows: after the hold cells it strung buffers into
-# register outputs beside them and cost the tile inputs 250 ps.
+# register outputs beside them and cost the tile inputs 250 ps. Hold repair
+# keeps the setup margin, since on the input paths, which hold cells fill,
+# sign-off's setup slack can read below the flow's.
 with_hold_cells {
-  repair_timing_in_place -hold -hold_margin $eco_hold_margin
+  repair_timing_in_place -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 }
 release_cells $fixed
 adopt_into_regions
@@ -127,7 +139,7 @@ if {[info exists tap_delay_cells]} {
   repair_timing_in_place -setup -setup_margin $eco_setup_margin
   hold_chains_again $chains
   with_hold_cells {
-    repair_timing_in_place -hold -hold_margin $eco_hold_margin
+    repair_timing_in_place -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
   }
   release_cells $fixed
   adopt_into_regions
