@@ -212,9 +212,9 @@ FF      333.6 ps         25.1 ps           240.1 ps         5.5 ps
 ======  ===============  ================  ===============  ================
 
 These are release 1.3's figures, the released design's. The build of the current RTL
-and scripts, release 1.4's candidate, clocks the top's registers at a mean of 458.4 ps
-at SS, 363.3 ps at TT and 309.9 ps at FF (R47), but it is not signed off, and its port
-registers spread 143.6 ps from that mean at SS, so its views are not for integration.
+and scripts, release 1.4's candidate, clocks the top's registers at a mean of 459.7 ps
+at SS, 364.4 ps at TT and 311.1 ps at FF, with its port registers within 38.3 ps of that
+mean at SS (R51), but it is not signed off, so its views are not for integration.
 
 The tiles' registers are excluded from the mean, and the top clocks each tile's pin early
 by the tile's own insertion delay. The specification holds the tiles' clock pins to

@@ -70,6 +70,10 @@ R46    rtu_top    final            -70.6      \-         0      none      0     
 R47    both       sign-off         +4.0 /     0          +4.4   none      0      5,942      39,990   7b233ba, `R47`_
                                    +14.3                                         (top)      (top)
 R48    rtu_top    final            0          0          0      none      0      5,893      39,433   7d45a12, `R47`_
+R49    rtu_top    slack, clocks    -0.2       -0.2       +9.1   none      \-     5,893      39,433   e685028, `R49`_
+R50    rtu_top    slack, clocks    +2.7       0          +2.1   none      \-     5,897      39,471   (bcd5824), `R49`_
+R51    both       sign-off         +2.7 /     0          +2.1   none      0      5,897      39,471   e857e18, `R51`_
+                                   +14.3                                         (top)      (top)
 =====  =========  ===============  =========  =========  =====  ========  =====  =========  =======  =========================
 
 Hold cells by run, counted by ``scripts/hold_cells.py`` in the routed DEF (R27 and R28
@@ -105,6 +109,10 @@ R45    13,481           \-               the halves' nets at the layer's own wid
 R46    15,738           \-               R44 with 0.2 um of spacing on the wide nets
 R47    14,271           1,184            release 1.4's candidate, ``make signoff``
 R48    13,756           \-               the taps' own registers on their tile's node
+R49    13,756           \-               e685028 rebuilt, as R48
+R50    13,794           \-               late tap-tree sinks moved up in the ECO; hold
+                                         repair keeps the setup margin
+R51    13,794           1,184            release 1.4's candidate, ``make signoff``
 =====  ===============  ===============  =============================================
 
 Function runs, by the sign-off command on the RTL (F01 to F04) and by the project's own
@@ -157,6 +165,8 @@ F07    register request at power-up         2008 of 2008 two-state runs pass; a 
 .. _R41: R41_top_scripted_tree.rst
 .. _R43: R43_top_tree_drive.rst
 .. _R47: R47_release_1_4_candidate.rst
+.. _R49: R49_port_window.rst
+.. _R51: R51_release_1_4_candidate.rst
 .. _F02: F02_mutants.rst
 .. _F04: F04_mutants.rst
 .. _F06: F06_mutant_survivors.rst

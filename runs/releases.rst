@@ -7,13 +7,17 @@ and why, its sign-off verdicts and main figures, how it was made and where its r
 is. Every release stays buildable from its commit, and every one was made by ``make
 signoff`` in a fresh clone of its commit with an empty build folder.
 
-Release 1.4 was not made. Its candidate, commit 7b233ba, builds the top's clock
-distribution by script; ``make signoff`` of it (R47) gave SIGNOFF PASS for the tile and
+Release 1.4 was not made. Its candidate builds the top's clock distribution by script.
+``make signoff`` of the first, commit 7b233ba (R47), gave SIGNOFF PASS for the tile and
 SIGNOFF FAIL for the top, whose port-register window failed (143.6 ps at SS against
-45.5 ps) and which missed its goals on the registers' mean arrival (458.4 ps against
-450 ps at SS), hold cells (14,271), clock power (6.24 mW), power (304.95 mW) and cell
-area (5,707.0 um2). Release 1.3 stays the released design. The record is
-``R47_release_1_4_candidate.rst``.
+45.5 ps). That of e857e18 (R51), whose post-route ECO moves the taps' late registers and
+gates up their tree, gave SIGNOFF PASS for the tile and SIGNOFF OPEN for the top: the
+window passed (38.3 ps at SS), and the goals on the registers' mean arrival (459.7 ps
+against 450 ps at SS), clock power (6.11 mW), power (304.76 mW) and cell area
+(5,661.7 um2) stand missed in the pending list, as do the hold cells (13,794) and flat
+timing (-15.6 ps at SS) among the project's checks. Release 1.3 stays the released
+design. The records are ``R47_release_1_4_candidate.rst`` and
+``R51_release_1_4_candidate.rst``.
 
 =======  =======  ===  ===================  ==============  ===============  ===================  ========
 release  commit   run  verdicts             top setup,      hold cells,      cell area, top /     power at

@@ -21,21 +21,21 @@ rtu_top,bench_fill_fraction,0.015625
 rtu_top,bench_lanes,16
 rtu_top,bench_latency_cycles,12
 rtu_top,bench_pairs_per_cycle,15.75
-rtu_top,cell_area_um2,5707.03
+rtu_top,cell_area_um2,5661.66
 rtu_top,core_area_um2,124101
 rtu_top,die_area_um2,124101
 rtu_top,excepted_endpoints,1198
 rtu_top,exceptions,10
-rtu_top,hold_slack_ns,0.004413
+rtu_top,hold_slack_ns,0.002097
 rtu_top,lane_throughput,1
 rtu_top,latency_spread_cycles,0
 rtu_top,max_delays_ns,5.909
 rtu_top,period_ns,0.909
-rtu_top,power_mw,304.95
-rtu_top,setup_slack_ns,0.00405
+rtu_top,power_mw,304.758
+rtu_top,setup_slack_ns,0.00274
 rtu_top,synth_cells,17439
 rtu_top,timed_endpoints,41942
-rtu_top,wire_length_um,396823
+rtu_top,wire_length_um,400119
 rtu_top-eco,bench_cycles,2632
 rtu_top-eco,bench_fill_fraction,0.015625
 rtu_top-eco,bench_lanes,16
