@@ -85,9 +85,8 @@ stays the released design:
 
 The post-route ECO moves the registers and clock gates of the taps' trees that come more
 than 10 ps after their tile's registers up the tree on the extracted wires, and its hold
-repair keeps the setup margin (bcd5824, [record of R49 and R50](runs/R49_port_window.rst)):
-`make signoff` of e685028 had failed the window (71.85 ps at SS, lane 7's `lane_pending`
-and the group register) and setup (-0.2 ps on `fill_data`). Of the project's checks in
+repair keeps the setup margin (bcd5824, [record of R49 and R50](runs/R49_port_window.rst)),
+which keeps the port registers within their window. Of the project's checks in
 R51, all passed but the top's hold cells and flat timing, which the pending list names,
 so `make signoff` itself ends failed. The scripted tree's own record is in the runs R41
 to R48.
@@ -121,8 +120,9 @@ Open, with their figures in `signoff/pending` where a limit is involved:
 ## Releases
 
 * Release 1.4 (candidate e857e18, run R51; before it 7b233ba, run R47): not signed off,
-  as above. Release 1.3 stays the released design and is built from its own commit. CI (`.ci/run` with an empty HOME,
-  fresh clone) passed in 12 minutes on 7d45a12. A first CI run on 3046ee9, made while the
+  as above. Release 1.3 stays the released design and is built from its own commit. CI
+  (`.ci/run` with an empty HOME, fresh clone) passed in 14 minutes on 3994b23, the
+  records of R51, and in 12 minutes on 7d45a12. A first CI run on 3046ee9, made while the
   sign-off run loaded the machine, stopped in the mutant runs when the sign-off command
   could not start a bench script ("Text file busy"); it was not repeated on that commit.
 * Release 1.3: commit fc7b3b4, run R38 ([record](runs/R38_release_1_3.rst)). A
