@@ -116,6 +116,12 @@ Open, with their figures in `signoff/pending` where a limit is involved:
   inverters (slews of 95 to 122 ps at their inputs), and the north half's tiles come 30
   to 55 ps after the south half's, for a cause not found. The ECO's delay buffers that
   even the tiles out then cost some 2,500 hold cells at the ray inputs (R47).
+* The top's utilization, 33.4% routed against 52% in release 1.3 (R38) and 34.0% in
+  release 1.4's candidate (R51). With the SRAM at R0 the bound is 46.4% (specification,
+  section Floorplan), and trials reached 40.8% (R19).
+* Hold repair never took HB4xp67 when allowed, and why was not traced (R27).
+* No SLVT is recovered after routing, so the tile's stage from R3 to R4 keeps its SLVT
+  cells (R32).
 
 ## Releases
 
